@@ -1,0 +1,925 @@
+=================
+ibq specification
+=================
+
+ibq (Lemongrass-IBQ) is the instruction byte queue and compaction stage of the wide x86 core.
+It sits between predecode, to the north, and decode, to the south. Predecode writes one 32-byte
+chunk per cycle, with a start mark and an end mark for every byte and a descriptor that gives
+the chunk's valid byte range and its predicted-branch tag. ibq holds up to 64 chunks, finds up
+to eight complete instructions per cycle in a window at the head of the queue, and hands them to
+decode as one group of up to eight slots of up to 15 bytes each. Parity is generated on write and
+checked on read. A bad byte poisons the slot that carries it and raises ``mchk_err``. A
+configuration ring sets the slot limit, injects parity errors for test and reads the error
+count. The block also carries the branch unit's resolved-branch update bus from its east edge to
+its west edge through two register stations.
+
+The block is built flat in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). Its
+targets are those of the requirements, section 5. This document refines the architecture plan
+and relaxes none of its targets. The ports, the link protocols and the ring registers are
+specified in the interface specification. The design review keeps the faults found in the plan
+and how each is settled.
+
+The data flow, north to south::
+
+       predecode: chk_valid, chk_data, chk_start, chk_end, descriptor      chk_credit
+                |                                                              ^
+                v                                                              |
+               IN  -->  WR: parity, injection, write of the tail entry     credit counter
+                          |                     |                              ^
+                          v                     v                              |
+                   bank e (even chunks)   bank o (odd chunks)     9 macros each
+                          |  RD                 |  RD                          |
+                          v                     v                              |
+            mark halves (marks, descriptors)   byte halves (data, error flags) |
+                          |                     |                              |
+                   head loop (one cycle) --> frees ----------------------------+
+                          |                     |
+                          v                     v
+                         SC  -----------------> X1 --> X2 --> OUT
+                                                                |
+                                      decode: slot_*, slot_ready, mchk_err
+
+
+Pipeline
+========
+
+All stages run on the core clock ``clk`` (1.25 ns). Edges are numbered from E1, the edge that
+samples ``chk_valid`` high. The chunk is on the north pins in cycle 0, edge Ek ends cycle k-1,
+and a register loaded at Ek holds its new value in cycle k.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 8 7 60 25
+
+   * - Stage
+     - Edge
+     - Work
+     - Placed in
+   * - IN
+     - E1
+     - Input register: data, marks, descriptor and valid.
+     - north band
+   * - WR
+     - E2
+     - Parity generation, error injection, write of the tail entry: chunk c goes to bank c[0],
+       word c[5:1], in all nine macros of that bank.
+     - north band, macro channels
+   * - RD
+     - E3
+     - Each bank's macros sample the bank's read address (the next chunk of that parity).
+     - macro block
+   * - WM
+     - E4
+     - The mark half of that parity loads the chunk on arrival: marks, descriptor and a
+       descriptor error flag from the descriptor parity.
+     - centre of the window band
+   * - SC
+     - E5
+     - The head loop's result is registered: each slot's ring offset, length, branch flag and
+       tag, the pass mask, the descriptor error of freed chunks and the free count. The byte
+       half loads data and a per-byte error flag from the bank's second read of the chunk.
+     - centre (loop), byte slices (byte halves)
+   * - X1
+     - E6
+     - Compaction stage 1: each slot takes a coarse span of the 64-byte ring by the high bits
+       of its ring offset, with the bytes' error flags.
+     - compaction band
+   * - X2
+     - E7
+     - Compaction stage 2: each slot's 15 bytes by the low bits of its offset, its length and
+       its own poison.
+     - compaction band
+   * - OUT
+     - E8
+     - Slot output register at the south pins, with the group poison rule.
+     - output band
+
+The aligner of the plan is folded into the compaction network. Each slot selects its bytes from
+the ring by its absolute ring offset, so no rotation of the whole window lies on any path.
+
+**Latency.** A chunk that reaches an empty queue in cycle 0 shows its first instruction at the
+south pins in cycle 8. The count is one edge per stage from E1 to E8 with no wait between them.
+The write at E2 can be read at E3 because a macro word is readable from the edge after its
+write. The bank's read address already points at the chunk, because a bank always reads the
+next chunk of its parity that its half has not loaded. The mark half is free and loads on
+arrival at E4, so the loop works on the chunk in cycle 4. The requirements bound the latency at 9
+cycles (section 5). The spare cycle is kept for a bus station if the bus plan needs one. The
+figure assumes that the head rests in this chunk and that the chunk holds a complete first
+instruction. It is shown by the model's self-test (case "latency from an empty queue") and is
+measured by the bench as ``FIGURE chunk_latency``.
+
+The macro's clock-to-output time is 218 ps and its setup time 50 ps in a typical-only Liberty
+model, so every path into or out of a macro carries a 10% derate. These figures are estimates
+until a characterized model exists.
+
+
+Window ring and head loop
+=========================
+
+**Ring.** The two window halves hold two chunks and together form a 64-byte ring. Byte j of
+chunk c sits at ring position {c[0], j}, so even chunks fill positions 0 to 31 and odd chunks
+positions 32 to 63. The wrap from chunk 63 to chunk 0 is an ordinary seam from an odd chunk to an even one.
+
+Each half is split in two registers. The mark half holds the start and end marks, the
+descriptor, its error flag, the chunk index and a valid bit, and sits at the centre of the width
+with the loop. The byte half holds the data and one error flag per byte and is placed per byte
+slice under its macros. The byte half loads one edge after the mark half, which is exactly the lag between the loop's
+result (SC) and the first use of bytes (X1). Whenever X1 takes bytes, the byte halves therefore
+hold the chunks whose marks the loop used for those slots.
+
+A half's valid bit is set when the half loads a chunk and cleared when the head leaves that
+chunk. A half only ever holds the head chunk or the chunk after it.
+
+**Head.** The head is a chunk index h (6 bits) and a byte offset p (5 bits), with a pending flag
+while chunk h is not held and p is therefore not yet known. A pending head takes p from the
+chunk's first valid byte when the chunk loads. After a core reset the head is chunk 0, pending.
+
+**Window.** The window is W = ``WINDOW_BYTES`` ring positions from the head in ring order,
+restricted to chunks h and h+1: positions past the end of chunk h+1 are absent. Byte j of chunk c
+is valid when first_c <= j <= last_c. Invalid bytes still occupy window positions, but their
+marks are ignored. A position is decided when its chunk is held, or when it is absent.
+
+The head advance
+----------------
+
+In each cycle that is not stalled, the loop applies the first of these rules that fits.
+
+1. Chunk h has no valid byte at or after p (p > last_h, which includes a chunk whose first
+   byte is past its last). The head moves to the first valid byte of chunk h+1, and chunk h is
+   freed. No slot is formed.
+2. The window holds valid end marks in decided positions. The loop forms
+   n = min(8, SLOT_LIMIT, number of such end marks) slots. For k = 0 to n-1, e_k is the (k+1)-th
+   valid end mark, and s_k is the first valid start mark after e_(k-1) and no later than e_k,
+   where e_(-1) is the position before the head. Slot k has length e_k - s_k + 1 and starts at
+   ring position s_k. The slot is malformed, with length 0, when no start mark lies in that
+   interval (it then starts at e_(k-1) + 1) or when its length would exceed 15. The new head
+   is the byte after e_(n-1) when that byte is a valid byte of the same chunk, and otherwise the
+   first valid byte of the next chunk. Every chunk before the new head's chunk is freed: none,
+   one or two.
+3. The window holds no valid end mark and every position is decided. One malformed slot is
+   formed at the head. The head moves to the first valid byte of chunk h+1, and chunk h is
+   freed.
+4. Otherwise the loop waits, because a chunk that the window needs is not held yet.
+
+A second start mark inside one instruction is ignored. Rule 3 applies when an instruction runs
+past the window without an end mark. The rest of its chunk is then passed over, and the stream
+resumes at the next chunk. The loop uses marks, descriptors and valid bits only. Byte data and parity never
+feed it.
+
+The stream of slots does not depend on timing, only the grouping does. When chunk h+1 is not
+held, rule 2 counts the end marks in chunk h only, and these are the same first end marks that
+it would count with chunk h+1 held. The bench's reference model applies the rules with every
+chunk held, and the cycle model reproduces both the stream and the grouping.
+
+**Slot fields.** A slot delivers its length and the 15 ring bytes from its start. Bytes 0 to
+len-1 are the instruction; bytes past the length are not specified. ``slot_brvalid`` is set
+when e_k is the last valid byte of its chunk and that chunk has ``chk_brvalid`` set, and
+``slot_brtag`` then carries that chunk's tag (0 otherwise). A chunk with ``chk_brvalid`` whose
+last valid byte carries no end mark delivers no branch flag.
+
+**Frees.** A chunk is freed when the head leaves it, at most two per cycle, and each free
+returns one credit through the credit counter (section Credits).
+
+Examples
+--------
+
+These cases are worked by hand and checked by the cycle model's self-test
+(``python3 model/ibq_model.py --selftest``, which reported 13 passed, 0 failed). Unless stated,
+W = 32, SLOT_LIMIT = 8, ``slot_ready`` is high, and chunks 0, 1 and 2 reach an empty queue in
+cycles 0, 1 and 2. Chunk 0 then loads at E4 and is held in cycle 4, chunk 1 in cycle 5, and
+chunk 2 in cycle 6 at the earliest, because bank e reads chunk 2 only from the edge after it
+loaded chunk 0 (section Bank reads). A step in cycle t reaches the south pins in cycle t+4.
+Positions are written chunk.byte.
+
+**Latency from an empty queue.** Chunk 0 holds eight 4-byte instructions. In cycle 4 rule 2
+forms eight slots, the head moves to chunk 1 (pending) and chunk 0 is freed. The group is at the
+south pins in cycle 8.
+
+**A taken branch with a partial chunk.** Chunk 0 has first 0, last 10 and a predicted-taken
+branch with tag 0x5A, and holds instructions at 0.0 (3 bytes), 0.3 (4) and 0.7 (4). Its invalid
+bytes carry a stray start mark at 0.12 and a stray end mark at 0.15. Chunk 1, the target, has
+first 8 and instructions at 1.8 (4), 1.12 (5), 1.17 (3), 1.20 (6), 1.26 (2) and 1.28 (4), and a
+stray end mark at 1.3. Chunk 2 holds eight 4-byte instructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Head
+     - Rule
+     - Slot lengths
+     - New head
+     - Freed
+     - At the pins
+   * - 4
+     - 0.0
+     - 2
+     - 3, 4, 4 (the last with the branch flag and tag 0x5A)
+     - 1, pending
+     - 0
+     - cycle 8
+   * - 5
+     - 1.8
+     - 2
+     - 4, 5, 3, 6, 2, 4
+     - 2, pending
+     - 1
+     - cycle 9
+   * - 6
+     - 2.0
+     - 2
+     - eight of 4
+     - 3, pending
+     - 2
+     - cycle 10
+
+The stray marks lie on invalid bytes and are ignored. After the branch the head goes to the
+target's first valid byte, 1.8, and not to 0.11. In cycle 5 the window also covers 2.0 to 2.7,
+but chunk 2 is not held yet, so only chunk 1's six end marks count. With chunk 2 held the step
+would also take two instructions of chunk 2; the stream is the same.
+
+**The head crosses two seams in one cycle.** Chunk 0 holds instructions of 6, 6, 6, 6 and 4
+bytes from 0.0 and a 6-byte instruction from 0.28 that ends at 1.1. Chunk 1 has first 0, last 9
+and a predicted-taken branch with tag 0x33, and holds 4-byte instructions at 1.2 and 1.6.
+Chunk 2 has first 4 and seven 4-byte instructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Head
+     - Rule
+     - Slot lengths
+     - New head
+     - Freed
+     - At the pins
+   * - 4
+     - 0.0
+     - 2
+     - 6, 6, 6, 6, 4
+     - 0.28
+     - none
+     - cycle 8
+   * - 5
+     - 0.28
+     - 2
+     - 6 (ring offset 28, bytes 0.28 to 1.1), 4, 4 (the last with tag 0x33)
+     - 2, pending
+     - 0 and 1
+     - cycle 9
+   * - 6
+     - 2.4
+     - 2
+     - seven of 4
+     - 3, pending
+     - 2
+     - cycle 10
+
+In cycle 5 the last end mark, 1.9, is the last valid byte of chunk 1, so the head passes two
+seams and both halves are freed at the same edge. Bank e's read data already holds chunk 2, so
+the even half reloads at that edge. A partial chunk after the head chunk makes this possible at
+every window width. With full chunks it needs a window above 32 bytes.
+
+**An empty chunk.** Chunk 0 and chunk 2 hold eight 4-byte instructions each. Chunk 1 has first 5
+and last 4, so no valid byte. In cycle 4 rule 2 forms eight slots. In cycle 5 rule 1 moves the
+head from 1.5 to chunk 2 and frees chunk 1 with no slot. In cycle 6 rule 2 forms eight slots.
+Groups reach the pins in cycles 8 and 10, and no slot is valid in cycle 9. When chunk 1's
+descriptor has a parity error, the step of cycle 5 forms an error-only group: no slot is valid
+in cycle 9 and ``mchk_err`` pulses in cycle 10.
+
+**Malformed marks.** Chunk 0 holds a 4-byte instruction at 0.0, an end mark at 0.7 with no start
+mark in 0.4 to 0.7, a start mark at 0.8 whose next end mark is at 0.24, and instructions at
+0.25 to 0.27 and 0.28 to 0.31. Chunk 1 has a start mark at 1.0 and no end mark. Chunk 2 holds
+eight 4-byte instructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Head
+     - Rule
+     - Slots (length at ring offset)
+     - New head
+     - Freed
+     - At the pins
+   * - 4
+     - 0.0
+     - 2
+     - 4 at 0; 0 at 4 (end without start); 0 at 8 (17 bytes); 3 at 25; 4 at 28
+     - 1, pending
+     - 0
+     - cycle 8
+   * - 5
+     - 1.0
+     - 3
+     - 0 at 32 (no end mark in the window)
+     - 2, pending
+     - 1
+     - cycle 9
+   * - 6
+     - 2.0
+     - 2
+     - eight of 4
+     - 3, pending
+     - 2
+     - cycle 10
+
+**Slot limit.** With SLOT_LIMIT = 3 and chunk 0 holding eight 4-byte instructions, the steps of
+cycles 4, 5 and 6 form groups of 3, 3 and 2 slots, at the pins in cycles 8, 9 and 10.
+
+**A half that is not ready.** W = 40. Forty chunks each have first 24 and two 4-byte
+instructions, at 24 and 28. ``slot_ready`` is low in cycles 8 to 59, so the queue fills behind
+the stall. From (h, 24) the window covers all of chunk h+1, so each step takes four instructions
+and passes two seams, and both halves reload at that edge from reads made earlier. The next pair
+of chunks is read only from the following edge (section Bank reads), so the next step waits one
+cycle. From cycle 65 a group of four slots reaches the pins every other cycle. This is the wait
+for a half that is not ready. It costs nothing here, because the queue delivers two chunks per
+two cycles either way, and the sustained workload never meets it (section Sizing).
+
+**Invalid bytes in the window.** W = 24. Six chunks each have first 20 and three 4-byte
+instructions, at 20, 24 and 28, and each ends in a predicted-taken branch to byte 20 of the next.
+The window from c.20 holds the three instructions of chunk c and the twelve invalid bytes c+1.0
+to c+1.11, so each step forms three slots, in cycles 8 to 13 at the pins. A window that counted
+valid bytes only would reach six instructions (design review, finding N5).
+
+**A stall and a poisoned slot.** Chunk 0 holds eight 4-byte instructions, and byte 0.5 has a
+parity error. ``slot_ready`` is low in cycle 8, so the group is held in cycle 8 and taken in
+cycle 9 with slot 1 poisoned. ``mchk_err`` pulses in cycle 10.
+
+
+Bank reads
+==========
+
+The nine macros of a bank share one read address, a register that points at the next chunk of
+the bank's parity that the half has not loaded yet. Read addresses come from registers and never
+from the loop. A macro samples its address at every edge, and its output holds the word from
+that edge on. A word is readable from the edge after its write. A read at the write edge returns
+unknown data, which is never used.
+
+The bank's read data is "arrived" for a mark load when the macro sampled the address of a chunk
+that was written at an earlier edge, and the address has not moved since. A half whose valid bit
+is low loads at the first edge at which its bank's data has arrived (load on arrival). The 8-cycle
+latency relies on it. When the loop frees a half at an edge and the bank's data for the next
+chunk of that parity has already arrived, the half loads that chunk at the same edge
+(same-edge reload). Without it, every seam would leave a half empty for one cycle. Both load
+enables are outputs of the loop and sit at the centre with it.
+
+At the edge at which a mark half loads chunk c, the macros sample address c a second time and
+the read address moves on to c+2. The byte half loads the second read at the next edge, and the
+macros sample c+2 from that edge on.
+
+.. list-table:: One bank, chunks c and c+2 written long before
+   :header-rows: 1
+
+   * - Edge
+     - Macros sample
+     - Mark half
+     - Byte half
+     - Read address after the edge
+   * - Ek-1
+     - c (arrives)
+     - empty or freed
+     - previous chunk
+     - c
+   * - Ek
+     - c (second read)
+     - loads c
+     - previous chunk
+     - c+2
+   * - Ek+1
+     - c+2 (arrives)
+     - holds c
+     - loads c
+     - c+2
+   * - Ek+2
+     - c+2
+     - loads c+2 if freed at this edge
+     - holds c
+     - c+4 if loaded
+
+A bank therefore delivers a new chunk's marks at most every other edge. Because the halves
+alternate by parity, the head can take one new chunk per cycle. It needs new chunks of one
+parity at two consecutive edges only after a two-seam step, or when both halves load at one edge
+as the queue refills after running dry. The next step then waits one cycle (the example "A half
+that is not ready"). The plan's claim that a window up to 32 bytes
+never crosses two seams holds only for full chunks (design review, finding S3).
+
+**Stall and the hold register.** A stalled edge loads no mark half and holds the read
+addresses. A byte half that is due at a stalled edge cannot wait for the stall to end, because
+its bank's address moved on at the mark load, so the macros' output changes to the next chunk.
+Each bank therefore has a hold register of 352 bits (the eight byte macros' lanes). It captures
+the read data at the first stalled edge at which the byte half was due, and the byte half loads
+from it at the first edge after the stall. The due flag clears when the hold register captures,
+so a longer stall never captures again.
+
+.. list-table:: One bank under a two-cycle stall
+   :header-rows: 1
+
+   * - Edge
+     - Stalled
+     - Macros sample
+     - Mark half
+     - Byte half
+     - Hold register
+   * - Ek
+     - no
+     - c (second read)
+     - loads c
+     - previous chunk
+     - idle
+   * - Ek+1
+     - yes
+     - c+2
+     - holds c
+     - due, not loaded
+     - captures c
+   * - Ek+2
+     - yes
+     - c+2
+     - holds c
+     - previous chunk
+     - holds c
+   * - Ek+3
+     - no
+     - c+2
+     - may load c+2
+     - loads c from the hold register
+     - idle
+
+Without the hold register, the byte half would load chunk c+2's data at Ek+3 under chunk c's
+marks (design review, finding S1). The model checks at every X1 edge that each byte a slot takes
+comes from the chunk the loop used, and this check fails on the scheme without hold registers.
+
+
+Stall
+=====
+
+``stall`` = (any ``slot_valid``) and not ``slot_ready``. A stall holds the read side: the head,
+the mark-half loads, the bank read addresses, SC, X1, X2 and OUT, whose ``slot_*`` outputs stay
+unchanged, and the byte-half loads (through the hold register). IN, WR, the tail pointer, the
+credit counter, ``chk_credit``, ``mchk_err`` and both through-bus stations run in every cycle,
+because the chunk link has no back-pressure and its credits already reserve the entry.
+``slot_ready`` drives only register and clock-gate enables (the head loop's among them) and the
+``mchk_err`` register, through a buffer tree, in what its 625 ps input delay leaves of the cycle. Every register enable is the functional enable OR the domain's
+synchronous reset, so a stall never blocks a reset.
+
+
+Parity and error attribution
+============================
+
+Parity is even over each stored field and is generated in WR.
+
+.. list-table:: Macro word formats (46 bits)
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Contents
+   * - 0 to 7 (bytes 4m to 4m+3)
+     - [11j+10 : 11j], lane j = 0 to 3
+     - data [11j+7 : 11j], start mark [11j+8], end mark [11j+9], parity [11j+10] = XOR of
+       the other ten bits
+   * - 0 to 7
+     - [45:44]
+     - written 0, not checked
+   * - 8 (descriptor)
+     - [19:0]
+     - first [4:0], last [9:5], branch tag [17:10], branch valid [18], parity [19] = XOR of
+       [18:0]
+   * - 8
+     - [45:20]
+     - written 0, not checked
+
+The checks run as the halves load. The byte half computes one error flag per byte, the XOR of
+its 11 lane bits, from the bank's second read or from the hold register. The mark half computes a
+descriptor error flag as it loads. Marks feed the loop before any check, so a flipped mark can
+change instruction boundaries; its byte's error flag reports it.
+
+Errors are attributed per step.
+
+- A slot is poisoned by an error flag on one of its bytes 0 to len-1. A malformed slot
+  (length 0) has no poison of its own.
+- The group error of a step is an error flag on any valid byte that the step passes over (ring
+  positions from the old head up to, not including, the new head: the pass mask) or a descriptor
+  error of a chunk that the step frees.
+- When the group error is set and no slot is poisoned, slot 0 is poisoned if the group has a
+  slot. A group without a slot becomes an error-only group.
+- ``mchk_err`` pulses for one cycle, the cycle after the transfer of a group with a poisoned
+  slot, or the cycle after an error-only group reaches OUT. It comes from a register because
+  ``slot_ready`` arrives at 625 ps and ``mchk_err`` is due at 625 ps, which leaves no time in one
+  cycle (design review, finding R11).
+- ERR_COUNT, 16 bits in the core domain, counts ``mchk_err`` pulses and saturates at 65535.
+
+Every valid byte is passed over by exactly one step, and every chunk is freed by exactly one
+step, so each error on a valid byte or a descriptor is reported by exactly one group. An error
+on an invalid byte is not reported, because that byte carries no instruction. A flip of an
+unused bit (45:44 of a byte macro, 45:20 of the descriptor macro) is not detected.
+
+A malformed slot's 15 bytes can reach past its end mark, into the other half, which may hold a
+chunk that the head left long ago or nothing since reset. Its own poison would then depend on
+timing and could repeat an error already reported or be unknown. Its bytes are passed over by the
+step, so errors on them are reported through the group error instead (design review, finding N1,
+with the model's run ``--poison-timing``).
+
+
+Credits
+=======
+
+The block grants predecode one credit per free entry. A credit counter holds the pending
+credits. It is preset to 64 by the core reset and grants one credit per cycle on ``chk_credit``
+(registered) while it is non-zero, starting ``CREDIT_DELAY`` = 8 cycles after the reset ends. Each
+freed entry adds one to it, up to two per cycle, so a burst of frees is returned over later
+cycles. A grant and a return at the same edge both take effect. The entry freed by the step of
+cycle t adds to the counter at the edge that ends cycle t+1, so its credit is on ``chk_credit``
+in cycle t+3 at the earliest. At every edge the credits on their way to predecode or held by it,
+the chunks on their way to the queue, the occupied entries and the pending count add up to 64. The protocol, including the rule for
+predecode's own reset, is in the interface specification, section Chunk link.
+
+
+Configuration ring
+==================
+
+The ring node runs on ``ring_clk`` (5.0 ns). Every message is forwarded one ring cycle later; a
+request addressed to this node is answered in place. The registers are SLOT_LIMIT, ERR_INJECT
+and ERR_COUNT. Their fields and the message format are in the interface specification, section
+Configuration ring.
+
+SLOT_LIMIT and the injection request cross to the core as state, and the error count comes back,
+through a repeating four-phase handshake:
+
+1. The ring side, with ``req`` low and ``ack`` seen low, loads the presented registers from
+   SLOT_LIMIT and ERR_INJECT and raises ``req`` one ring cycle later.
+2. The core side sees ``req`` through a two-flop synchronizer, takes SLOT_LIMIT and the
+   injection fields, and raises ``ack`` together with the error count and whether it took an
+   armed request.
+3. The ring side sees ``ack`` high on two successive ring edges, loads the count into the
+   ERR_COUNT shadow, clears ERR_INJECT's arm bit if the core took the request, and lowers
+   ``req``.
+4. The core side sees ``req`` low and lowers ``ack``. If it took an armed request in this round,
+   it passes it to the injector now, after the ring side has cleared the arm bit. The ring side
+   starts the next round when it sees ``ack`` low.
+
+The data of each direction is loaded only at the start of its phase, into registers that no
+reset changes, and is synchronized by two-flop synchronizers that are read only while the
+qualifying ``req`` or ``ack`` is high. A reset of either side changes ``req`` or ``ack`` only, so
+the other side never captures data that is changing (design review, finding N3). The core's
+SLOT_LIMIT copy resets to 1 and takes the ring's value at the first round after the reset
+(finding S4). An injection is passed to the injector only when its round ends, so a reset of
+either side can drop it but never applies it twice (finding N2).
+
+The crossing's times depend on the phase between the two clocks. They have bounds, derived
+below, and are to be measured by the bench. The round-time bound counts each of the four phase changes as at most
+three cycles of the receiving clock through its synchronizer plus one edge to act, and adds the
+ring side's present cycle and second sample of ``ack``.
+
+.. list-table:: Crossing times (bounds; to be measured)
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Derivation
+     - Measured by
+   * - Round time T_round, ``req`` rise to ``req`` rise
+     - 10 ring cycles + 10 core cycles = 62.5 ns
+     - two core phases of at most 5 core cycles, two ring phases of at most 5 ring cycles
+     - bench run ring
+   * - SLOT_LIMIT write to the first step that uses it
+     - 2 T_round = 125 ns (100 core cycles)
+     - the write waits at most one round for the next load of the presented registers
+     - bench run ring
+   * - Age of an ERR_COUNT read
+     - 2 T_round
+     - the shadow is loaded once per round, at most one round after the core sampled it
+     - bench run ring
+   * - ERR_INJECT write to the arm bit reading 0
+     - 2 T_round
+     - as for SLOT_LIMIT
+     - bench run inject
+   * - Core reset: configured SLOT_LIMIT in force
+     - T_round after cycle 0 of the reset (50 core cycles)
+     - the core's ``ack`` is low from the reset on, so the ring side's next round reaches it
+     - bench run core_reset
+   * - Ring reset: reset values in force in the core
+     - 2 T_round after ring cycle 0 of the reset
+     - a round in flight at the reset completes first
+     - bench run ring_reset
+
+
+Through bus
+===========
+
+The branch unit's update bus (``bru_in_valid``, ``bru_in_data[191:0]``) is registered by station
+S1 near the east edge and by station S2 near the west edge, and leaves from S2 as ``bru_out_*``:
+exactly two cycles pin to pin, in every cycle. The stations belong to the branch unit's timing.
+They have no reset of ours and are neither stalled nor cleared by a core reset; the branch unit
+holds ``bru_in_valid`` low through its own reset, which flushes them. Each station's data
+register is clock-gated by the valid it captures. Both stations are scan flops in ``clk``
+chains. They are placed by region, and the bus between them runs on M6 across the macro block.
+
+
+Clocks and resets
+=================
+
+There are two clocks, ``clk`` (1.25 ns) and ``ring_clk`` (5.0 ns), asynchronous to each other.
+The only crossings are the configuration handshake (``req``, ``ack`` and their data, through
+``ibq_sync`` two-flop synchronizers) and the reset synchronizers. Each crossing path is bounded
+at 1.25 ns (the sign-off limit ``max_delay_ns``).
+
+Each reset pin (``rst_n``, ``ring_rst_n``) enters an ``ibq_reset_sync`` of its own domain: two
+flops with no asynchronous reset, because no ASAP7 scan flop has one. The synchronized reset is
+active high and applied synchronously, and ``scan_mode`` holds it inactive. Assertion and release
+both take two edges of the domain's clock, so the clock must run during reset. A reset pin must
+stay low for at least three cycles of its clock. At power-up both pins are held low together for
+at least three ring cycles (15 ns) with both clocks running; this also flushes the handshake
+synchronizers, which have no reset.
+
+**Core reset alone.** It empties the queue: the head returns to chunk 0 (pending), the tail to
+entry 0, both halves and the hold registers to empty, and SC, X1, X2 and OUT to no group. The
+credit counter is preset to 64 and restarts its grant delay, and ``chk_credit`` is low. The
+injector is disarmed, the error count is cleared, the core's SLOT_LIMIT copy is 1 and ``ack``
+is low. It does not touch the ring registers, the ERR_COUNT shadow (which shows the old count until the
+next round brings the cleared one) or the through bus. The macro contents are kept but unused. While ``rst`` is
+high, ``chk_valid`` and ``slot_ready`` are ignored and ``chk_credit``, ``slot_valid`` and
+``mchk_err`` are low. Predecode is reset with the core and holds no credit afterwards. Its reset may be released up to
+``CREDIT_DELAY`` cycles after the block's (interface specification, section Chunk link).
+
+**Ring reset alone.** SLOT_LIMIT returns to 8, ERR_INJECT to 0 and the ERR_COUNT shadow to 0, and
+``req`` goes low. The presented registers keep their value. While ``ring_rst`` is high,
+``ring_in_valid`` is ignored and ``ring_out_valid`` is low. The queue keeps running with its
+SLOT_LIMIT copy until a round brings it 8. An injection that the core has already taken is
+still applied; an armed request that it has not taken is cleared with ERR_INJECT.
+
+**The first accepting cycle after each reset.** Let edge P be the first edge at which the
+synchronizer's first flop samples the pin high. Because the pin is asynchronous, P is the first
+or the second edge after the pin rises. The second flop goes high at P+1, so the synchronized
+reset is low from P+1 on. Cycle 0 is the cycle that begins at P+1: the first cycle in which the
+domain's registers act on their inputs, taking their first functional values at the edge that
+ends it. The figures below follow from that and from the stated delays. They are to be checked
+against the RTL by the bench runs core_reset and ring_reset, which make an access in exactly the
+first cycle given.
+
+.. list-table:: After a core reset (core cycles from cycle 0)
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - First cycle
+     - Derivation
+   * - ``chk_credit``
+     - high in cycle 8, low in cycles 0 to 7
+     - The grant delay counter is held at CREDIT_DELAY - 1 = 7 while ``rst`` is high and counts
+       down at the edges that end cycles 0 to 6. It is zero in cycle 7, so the grant is
+       registered at the edge that ends cycle 7.
+   * - ``chk_valid``
+     - taken from cycle 0; first chunk that the protocol allows in cycle 9
+     - The input register samples at the edge that ends cycle 0 with ``rst`` low. Predecode
+       counts the credit of cycle 8 at the edge that ends it and may send from cycle 9.
+   * - ``slot_valid``
+     - cycle 17 at the earliest
+     - the chunk of cycle 9 plus the latency of 8, when it holds a complete instruction
+   * - ``slot_ready``
+     - acts from cycle 17
+     - It is ignored while no slot is valid.
+   * - ``mchk_err``
+     - cycle 18 at the earliest
+     - the cycle after a poisoned transfer in cycle 17
+   * - SLOT_LIMIT in force
+     - 1 from cycle 0; the ring's value within T_round (bound above)
+     - Groups from cycle 17 on may carry one slot until the first round completes.
+   * - ``bru_*``, ``ring_*``
+     - not affected
+     - no reset of this domain
+
+.. list-table:: After a ring reset (ring cycles from ring cycle 0)
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - First cycle
+     - Derivation
+   * - ``ring_in_valid``
+     - a message in ring cycle 0 is taken
+     - The forwarding register samples at the edge that ends ring cycle 0 with ``ring_rst`` low.
+   * - ``ring_out_valid``
+     - high in ring cycle 1 for that message; low through the reset and in ring cycle 0
+     - one ring cycle of forwarding
+   * - register access
+     - a request in ring cycle 0 reads the reset values, or writes
+     - the registers hold their reset values in ring cycle 0
+   * - core ports
+     - not affected
+     - The core adopts SLOT_LIMIT 8 within 2 T_round.
+
+
+Modes and scan
+==============
+
+The block has two timing modes. In ``func`` both ``scan_en`` and ``scan_mode`` are low, ``clk``
+runs at 1.25 ns and ``ring_clk`` at 5.0 ns. In ``shift`` both are high and both clocks run at
+10 ns. Every flop is a scan flop. The clock gates (``ibq_clock_gate``, an ASAP7 ICG) are open
+while ``scan_en`` is high, through their SE input, and ``scan_mode`` holds both reset
+synchronizer outputs inactive.
+
+There are 24 chains (``scan_in[i]`` to ``scan_out[i]``), each of at most 400 flops and of one
+clock. Chains 0 to 22 are on ``clk`` and chain 23 is on ``ring_clk``. No chain ends on a
+synchronizer's first stage. The flop count below is a hand estimate before synthesis; scan
+insertion reports the real count and balances the chains.
+
+.. list-table:: Flop estimate (hand estimate, before synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - IN register
+     - 340
+   * - Hold registers (2 x 352)
+     - 704
+   * - Byte halves (2 x 32 x 9)
+     - 576
+   * - Mark halves, head, bank and write control
+     - 240
+   * - SC
+     - 230
+   * - X1, X2, OUT
+     - 3,560
+   * - Through-bus stations (2 x 193)
+     - 386
+   * - Credits, configuration core side, synchronizers
+     - 90
+   * - Core clock total
+     - about 6,130, so 23 chains of about 270
+   * - Ring clock (ring node, its synchronizers)
+     - about 120, one chain
+
+
+Sizing: WINDOW_BYTES
+====================
+
+``WINDOW_BYTES`` is the window width W, planned at 32, legal 24 to 40. The RTL is correct over
+the whole range. The throughput bound joins the requirements' two points (section 2 and section
+3: 5 instructions per cycle at 24 bytes, 6.5 at 32) linearly:
+
+    bound(W) = 5 + 0.1875 x (W - 24) instructions per cycle,
+
+which gives 5.0 at 24, 6.5 at 32, 7.25 at 36 and 8.0 at 40. Eight slots cap the rate at 8.0, so
+a window near 40 cannot meet its own bound.
+
+The cycle model runs the sustained workload: full chunks, instruction lengths uniform from 2 to
+6 bytes, marks consistent, ``slot_ready`` always high, and a predecode that sends whenever it
+holds a credit, with credits returned as entries free. The command
+``python3 model/ibq_model.py --table`` (seed 1, 20,000 cycles after 500 cycles of warm-up)
+printed:
+
+.. code-block:: text
+
+   sustained workload, seed 1, 20000 cycles after 500 of warm-up
+     W  bound  model IPC  margin
+    24  5.000      5.556  +0.556
+    25  5.188      5.805  +0.618
+    26  5.375      6.052  +0.677
+    27  5.562      6.297  +0.734
+    28  5.750      6.543  +0.793
+    29  5.938      6.768  +0.831
+    30  6.125      6.987  +0.862
+    31  6.312      7.193  +0.881
+    32  6.500      7.377  +0.877
+    33  6.688      7.533  +0.846
+    34  6.875      7.657  +0.782
+    35  7.062      7.751  +0.689
+    36  7.250      7.814  +0.564
+    37  7.438      7.859  +0.422
+    38  7.625      7.881  +0.256
+    39  7.812      7.891  +0.078
+    40  8.000      7.894  -0.106
+
+The model's rate is limited by the window and the eight slots alone. Apart from the 13 cycles
+before the first chunk was held, the loop never waited for a half in these runs, not even after
+the 100 to 634 two-seam steps per run at windows of 33 to 40 bytes (``--table --detail``). Runs
+with seeds 2, 3 and 4 (``--table --seed N``) moved the figures by at most 0.022. Windows of 24
+to 38 bytes meet their bound with a margin of at least 0.24 in every run. 39 bytes passes by
+0.066 to 0.078 only, and 40 bytes misses its bound in every run. These are model
+figures; the bench measures the RTL and the netlist on the same workload as ``FIGURE ipc``.
+
+The window is chosen once, after the first synthesis, as the one whose cell count comes nearest
+50,000 among the windows of 24 to 38 bytes, and then fixed. The locked throughput goal is
+rewritten for the chosen window at that point. The compaction offsets are 6-bit ring positions,
+so windows above 32 bytes need no other change.
+
+
+Floorplan
+=========
+
+The first floorplan follows the data flow from north to south. All its figures are hand
+estimates before synthesis. The first synthesis resets them, and the outline is fixed at RTL
+freeze and becomes a limit then.
+
+**Outline.** Standard cells are estimated at 6,000 um2 (about 50,000 cells). The 18 macros take
+18 x 6.08 x 16.8 um = 1,839 um2. At 46% starting utilization, counted as (cells + macros) / core
+area, the core needs (6,000 + 1,839) / 0.46 = 17,040 um2. With a width-to-height ratio of 2.5,
+the height is the square root of 17,040 / 2.5, that is 82.6 um, and the width is 206.4 um. The
+core is therefore about 206 x 83 um (306 rows of 0.27 um).
+
+**Macro block.** A single row of nine even-odd pairs with 14 um channels needs about 235 um and
+does not fit (design review, finding R8). The macros stand in two tiers, even over odd, so each
+column is 2 x 16.8 = 33.6 um tall. There are nine columns, one per byte slice, west to east:
+slices 0 to 3, the descriptors, slices 4 to 7. The macros' pins are on their left edge on M4, so
+the columns are mirrored in pairs to face each other across a 14 um channel, and each channel
+serves the pin edges of four macros. Four pairs and the single descriptor column need five
+channels. The block is 9 x 6.08 + 5 x 14 = 54.7 + 70 = 124.7 um wide at the centre of the
+width, leaving (206.4 - 124.7) / 2 = 40.8 um on each side at its height for the stations, the
+ring node and logic. Each channel holds its slices' write drivers, read capture and hold
+registers. A 14 um channel holds 51 rows, enough for tap cells.
+
+.. list-table:: Bands, north to south (hand estimates)
+   :header-rows: 1
+
+   * - Band
+     - Contents
+     - Height
+   * - North
+     - input register, parity generation, queue control, credits; at least 14 um so that rows
+       get taps
+     - 14 um
+   * - Macro block
+     - two tiers of nine columns, five channels; stations, ring node and logic at the sides
+     - 33.6 um
+   * - Window
+     - byte halves per byte slice under their macros; mark halves and the loop at the centre
+     - about 8 um
+   * - Compaction
+     - X1 and X2
+     - about 20 um
+   * - Output
+     - slot registers along the south edge
+     - about 5 um
+
+The band heights below the macro block are estimated from flop area (ASAP7 SDFHx1 is
+1.35 x 0.27 um) and about 0.1 um2 per logic cell at 60% local density. They add up to 80.6 um
+against 82.6 um of core height.
+
+**Pins.** North pins are on M5 and M7 (vertical) in byte order above their slices; south pins on
+M5 and M7 in slot order west to east, with ``slot_ready`` and ``mchk_err`` at the centre. The
+through-bus pins are on M4 and M6 (horizontal) at the height of the macro block on the east and
+west edges. The ring, scan, clock and reset pins are on the west edge away from the bus.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Span
+     - Pitch
+   * - North
+     - ``chk_*``
+     - 341
+     - 124.7 um over the macro block
+     - 0.37 um (7.6 M5 tracks)
+   * - South
+     - ``slot_*``, ``mchk_err``
+     - 1,082
+     - 206.4 um
+     - 0.19 um (4 M5 tracks)
+   * - East
+     - ``bru_in_*``
+     - 193
+     - 33.6 um
+     - 0.17 um (3.6 M4 tracks)
+   * - West
+     - ``bru_out_*``
+     - 193
+     - 33.6 um
+     - 0.17 um
+   * - West
+     - ``ring_*``, ``scan_*``, clocks, resets
+     - 126
+     - 49 um
+     - 0.39 um
+
+**Power.** M1 rails, vertical M5 straps over rows and macros (the macros' supply pins are on
+M4), horizontal straps on M8 and vertical on M9, fed as the block's pins on M9. M6 and M7 carry
+no strap. A macro draws its current through M5 alone, so each macro gets at least three M5
+straps per rail; one strap gives about 3.1% of drop by hand estimate, against the 3% limit with
+1.5 mW per macro.
+
+**Long buses.** The chunk write runs north to south on M5 and M7, the bank reads stay within
+the channels, the window runs east-west on M4 and M6 below the macro block, the slots run north
+to south on M5 and M7, and the through bus runs east-west on M6 across the macro block. Stations
+and repeater spacing are set in the bus plan before RTL freeze.
+
+
+Clocking
+========
+
+Each clock has one tree from its west-edge pin. The ``clk`` tree reaches about 6,130 flops and
+the 18 macros. The macros' clock pins hang on the register tree, not on a tree of their own, so
+the bank read data and the half registers see the same insertion delay. Clock wires are
+estimated on M5. The ``ring_clk`` tree reaches about 120 flops near the west edge.
+
+Clock gates are inferred by synthesis from the register enables into ``ibq_clock_gate``, an
+ASAP7 integrated clock gate with ``scan_en`` on its SE input. The main gated groups are the
+stalled read side, the byte halves and hold registers by bank, the compaction stages, the
+input register (by ``chk_valid``) and each station's data register (by its valid). Every gate's
+enable includes its domain's synchronous reset. Port budgets count from the mean clock arrival at
+the registers, so the tree's skew at the port registers is part of each budget and is checked at
+sign-off.
