@@ -1,0 +1,34 @@
+// Byte half of one bank: the data bytes of the chunk in the mark half and an error flag per byte
+// from the parity check of its 11-bit lane
+module ibq_byte_half
+  import ibq_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   load,
+  input  logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  lane,
+  output logic [CHUNK_BYTES-1:0][7:0]            data,
+  output logic [CHUNK_BYTES-1:0]                 err
+);
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < CHUNK_BYTES; k++) begin
+        data[k] <= lane[k][LANE_DATA_LSB +: 8];
+      end
+    end
+  end
+
+  // Even parity over data, marks and parity bit
+  // The flags reset so that no unknown error reaches the compaction stage before the first load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err <= '0;
+    end else if (load) begin
+      for (int k = 0; k < CHUNK_BYTES; k++) begin
+        err[k] <= ^lane[k];
+      end
+    end
+  end
+
+endmodule
