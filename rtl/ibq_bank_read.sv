@@ -32,10 +32,8 @@ module ibq_bank_read
   logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  hold_lane;
 
   // Byte lanes of the read words
-  always_comb begin
-    for (int k = 0; k < CHUNK_BYTES; k++) begin
-      read_lane[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) +: LANE_BITS];
-    end
+  for (genvar k = 0; k < CHUNK_BYTES; k++) begin : g_lane
+    assign read_lane[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) +: LANE_BITS];
   end
 
   // Chunks written and chunks loaded, modulo twice the bank's words
@@ -100,7 +98,7 @@ module ibq_bank_read
   assign byte_lane = held ? hold_lane : read_lane;
 
   // Checks
-  a_load_written : assert property (@(posedge clk) disable iff (rst) load |-> rd_en);
+  a_load_written : assert property (@(posedge clk) disable iff (rst) !load || rd_en);
   a_pending_range : assert property (@(posedge clk) disable iff (rst) pending <= (BANK_ADDR_BITS + 1)'(CHUNK_BYTES));
   a_one_byte_source : assert property (@(posedge clk) disable iff (rst) !(due && held));
 

@@ -11,23 +11,27 @@ module ibq_byte_half
   output logic [CHUNK_BYTES-1:0]                 err
 );
 
+  logic [CHUNK_BYTES-1:0][7:0]  lane_data;
+  logic [CHUNK_BYTES-1:0]       lane_err;
+
+  // Even parity over data, marks and parity bit
+  for (genvar k = 0; k < CHUNK_BYTES; k++) begin : g_lane
+    assign lane_data[k] = lane[k][LANE_DATA_LSB +: 8];
+    assign lane_err[k] = ^lane[k];
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int k = 0; k < CHUNK_BYTES; k++) begin
-        data[k] <= lane[k][LANE_DATA_LSB +: 8];
-      end
+      data <= lane_data;
     end
   end
 
-  // Even parity over data, marks and parity bit
-  // The flags reset so that no unknown error reaches the compaction stage before the first load.
+  // The flags reset so that no unknown error reaches the compaction stage before the first load
   always_ff @(posedge clk) begin
     if (rst) begin
       err <= '0;
     end else if (load) begin
-      for (int k = 0; k < CHUNK_BYTES; k++) begin
-        err[k] <= ^lane[k];
-      end
+      err <= lane_err;
     end
   end
 

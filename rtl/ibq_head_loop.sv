@@ -170,12 +170,9 @@ module ibq_head_loop
   // Slots
   logic [CHUNK_BYTES-1:0]             head_edge;
   logic [5:0]                         head_position;
-  logic [PAIR-1:0][LEN_BITS-1:0]      len_at;
+  logic [LEN_BITS-1:0][PAIR-1:0]      len_at;
   logic [SLOTS-1:0][PAIR-1:0]         slot_end;
   logic [SLOTS-1:0][PAIR-1:0]         slot_first;
-  logic [SLOTS-1:0][PAIR-1:0]         slot_gap;
-  logic [SLOTS-1:0]                   slot_found;
-  logic [SLOTS-1:0][5:0]              slot_position;
   logic [SLOTS-1:0]                   slot_valid_next;
   logic [SLOTS-1:0][5:0]              slot_off_next;
   logic [SLOTS-1:0][LEN_BITS-1:0]     slot_len_next;
@@ -214,10 +211,9 @@ module ibq_head_loop
   assign ends = pair_end & window;
   assign starts = pair_start & window;
 
-  // End marks up to each position
-  // Kogge-Stone over 2**STAGES positions, which covers the window, since every position before
-  // the head holds no end mark.
-  // The count through the last position is not used
+  // End marks before each position
+  // Kogge-Stone over 2**STAGES positions, which covers the window, since no position before the
+  // head holds a counted end mark. The count through the last position is not used.
   for (genvar s = 0; s <= STAGES; s++) begin : g_count
     /* verilator lint_off UNUSEDSIGNAL */
     logic [PAIR-1:0][SLOTS:1] level;
@@ -290,13 +286,8 @@ module ibq_head_loop
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      below_limit[k] = 1'b0;
-      for (int j = k + 1; j <= SLOTS; j++) begin
-        below_limit[k] = below_limit[k] | limit_mask[j];
-      end
-    end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_below_limit
+    assign below_limit[k] = |limit_mask[SLOTS:k + 1];
   end
 
   always_comb begin
@@ -396,85 +387,83 @@ module ibq_head_loop
 
   assign head_position = encode({{CHUNK_BYTES{1'b0}}, head_edge});
 
-  // Instruction length at each end mark
+  // Instruction length at each end mark, one vector per length bit
   // The first start of the span must lie within SLOT_BYTES positions and no end mark may come
   // between; otherwise the length is 0 (malformed). Positions between two window positions are
   // in the window, so the unmasked end marks serve here.
-  always_comb begin
-    logic open;
-    for (int r = 0; r < PAIR; r++) begin
-      len_at[r] = '0;
+  for (genvar r = 0; r < PAIR; r++) begin : g_length
+    logic [LEN_BITS-1:0] length;
+
+    always_comb begin
+      logic open;
+      length = '0;
       open = 1'b1;
       for (int d = 0; d < SLOT_BYTES; d++) begin
-        if (r - d >= 0) begin
+        if (d <= r) begin
           if (d > 0) begin
             open = open & ~pair_end[r - d];
           end
-          len_at[r] = len_at[r] | ({LEN_BITS{first_start[r - d] & open}} & LEN_BITS'(d + 1));
+          length = length | ({LEN_BITS{first_start[r - d] & open}} & LEN_BITS'(d + 1));
         end
       end
+    end
+
+    for (genvar b = 0; b < LEN_BITS; b++) begin : g_bit
+      assign len_at[b][r] = length[b];
     end
   end
 
   // Slot k: the end mark with k end marks before it, and the first start after the previous one
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      for (int r = 0; r < PAIR; r++) begin
-        logic count_is_k;
-        if (k == 0) begin
-          count_is_k = ~ends_before[r][1];
-        end else begin
-          count_is_k = ends_before[r][k] & ~ends_before[r][k + 1];
-        end
-        slot_end[k][r] = ends[r] & count_is_k;
-        slot_first[k][r] = first_start[r] & count_is_k;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic [PAIR-1:0]  count_is_k;
+    logic [PAIR-1:0]  gap;
+    logic             found;
+    logic [5:0]       position;
+    logic             branch_head;
+    logic             branch_next;
+    logic [LEN_BITS-1:0] length;
+
+    for (genvar r = 0; r < PAIR; r++) begin : g_position
+      if (k == 0) begin : g_none_before
+        assign count_is_k[r] = ~ends_before[r][1];
+      end else begin : g_some_before
+        assign count_is_k[r] = ends_before[r][k] & ~ends_before[r][k + 1];
       end
     end
-  end
 
-  // Position after the previous end, for a slot without a start mark
-  always_comb begin
-    slot_gap[0] = {{CHUNK_BYTES{1'b0}}, head_edge};
-    for (int k = 1; k < SLOTS; k++) begin
-      slot_gap[k] = {slot_end[k - 1][PAIR-2:0], 1'b0};
-    end
-  end
+    assign slot_end[k] = ends & count_is_k;
+    assign slot_first[k] = first_start & count_is_k;
 
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_found[k] = |slot_first[k];
-      if (slot_found[k]) begin
-        slot_position[k] = encode(slot_first[k]);
-      end else begin
-        slot_position[k] = encode(slot_gap[k]);
-      end
-    end
-  end
-
-  // SC values of each slot
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      logic branch_head;
-      logic branch_next;
-      slot_valid_next[k] = scan & below_limit[k] & (|slot_end[k]);
-      slot_off_next[k] = {slot_position[k][5] ^ cur, slot_position[k][4:0]};
-      slot_len_next[k] = '0;
-      for (int r = 0; r < PAIR; r++) begin
-        slot_len_next[k] = slot_len_next[k] | ({LEN_BITS{slot_end[k][r]}} & len_at[r]);
-      end
-      branch_head = |(slot_end[k][CHUNK_BYTES-1:0] & pair_branch[CHUNK_BYTES-1:0]);
-      branch_next = |(slot_end[k][PAIR-1:CHUNK_BYTES] & pair_branch[PAIR-1:CHUNK_BYTES]);
-      slot_brvalid_next[k] = branch_head | branch_next;
-      slot_brtag_next[k] = ({BRTAG_BITS{branch_head}} & head_brtag) | ({BRTAG_BITS{branch_next}} & next_brtag);
+    // Position after the previous end, for a slot without a start mark
+    if (k == 0) begin : g_gap_head
+      assign gap = {{CHUNK_BYTES{1'b0}}, head_edge};
+    end else begin : g_gap_end
+      assign gap = {slot_end[k - 1][PAIR-2:0], 1'b0};
     end
 
-    // Rule 3: one malformed slot at the head
-    if (force_slot) begin
-      slot_valid_next[0] = 1'b1;
-      slot_off_next[0] = {head_position[5] ^ cur, head_position[4:0]};
-      slot_len_next[0] = '0;
-      slot_brvalid_next[0] = 1'b0;
-      slot_brtag_next[0] = '0;
+    assign found = |slot_first[k];
+    assign position = found ? encode(slot_first[k]) : encode(gap);
+
+    for (genvar b = 0; b < LEN_BITS; b++) begin : g_bit
+      assign length[b] = |(slot_end[k] & len_at[b]);
+    end
+
+    assign branch_head = |(slot_end[k][CHUNK_BYTES-1:0] & pair_branch[CHUNK_BYTES-1:0]);
+    assign branch_next = |(slot_end[k][PAIR-1:CHUNK_BYTES] & pair_branch[PAIR-1:CHUNK_BYTES]);
+
+    // Rule 3 gives one malformed slot at the head
+    if (k == 0) begin : g_forced
+      assign slot_valid_next[k] = (scan & below_limit[k] & (|slot_end[k])) | force_slot;
+      assign slot_off_next[k] = force_slot ? {head_position[5] ^ cur, head_position[4:0]} : {position[5] ^ cur, position[4:0]};
+      assign slot_len_next[k] = force_slot ? '0 : length;
+      assign slot_brvalid_next[k] = ~force_slot & (branch_head | branch_next);
+      assign slot_brtag_next[k] = ({BRTAG_BITS{~force_slot & branch_head}} & head_brtag) | ({BRTAG_BITS{~force_slot & branch_next}} & next_brtag);
+    end else begin : g_scanned
+      assign slot_valid_next[k] = scan & below_limit[k] & (|slot_end[k]);
+      assign slot_off_next[k] = {position[5] ^ cur, position[4:0]};
+      assign slot_len_next[k] = length;
+      assign slot_brvalid_next[k] = branch_head | branch_next;
+      assign slot_brtag_next[k] = ({BRTAG_BITS{branch_head}} & head_brtag) | ({BRTAG_BITS{branch_next}} & next_brtag);
     end
   end
 
@@ -512,8 +501,10 @@ module ibq_head_loop
     end
   end
 
+  // The reset term shares the enable with the registers above, so that one clock gate serves
+  // both; these registers need no reset value.
   always_ff @(posedge clk) begin
-    if (~stall) begin
+    if (~stall | rst) begin
       sc_slot_off <= slot_off_next;
       sc_slot_len <= slot_len_next;
       sc_slot_brvalid <= slot_brvalid_next;
@@ -531,8 +522,8 @@ module ibq_head_loop
   end
 
   // Checks
-  a_free_next_held : assert property (@(posedge clk) disable iff (rst) free_next |-> next_held);
+  a_free_next_held : assert property (@(posedge clk) disable iff (rst) !free_next || next_held);
   a_one_rule : assert property (@(posedge clk) disable iff (rst) $onehot0({skip, scan, force_slot}));
-  a_head_on_valid : assert property (@(posedge clk) disable iff (rst) (head_held && any_valid) |-> |(pair_valid[CHUNK_BYTES-1:0] & head_edge));
+  a_head_on_valid : assert property (@(posedge clk) disable iff (rst) !(head_held && any_valid) || (|(pair_valid[CHUNK_BYTES-1:0] & head_edge)));
 
 endmodule

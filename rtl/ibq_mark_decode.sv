@@ -17,7 +17,8 @@ module ibq_mark_decode
   output logic                              desc_err
 );
 
-  logic [DESC_BITS-1:0]  desc;
+  logic [DESC_BITS-1:0]    desc;
+  logic [CHUNK_BYTES-1:0]  in_range;
 
   assign desc = rd_word[DESC_MACRO][DESC_BITS-1:0];
   assign first = desc[DESC_FIRST_LSB +: 5];
@@ -29,12 +30,14 @@ module ibq_mark_decode
   // Marks of valid bytes only; the last valid byte as a one-hot, empty when first > last
   always_comb begin
     for (int k = 0; k < CHUNK_BYTES; k++) begin
-      logic in_range;
-      in_range = (5'(k) >= first) && (5'(k) <= last);
-      start_mark[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) + LANE_START_BIT] & in_range;
-      end_mark[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) + LANE_END_BIT] & in_range;
+      in_range[k] = (5'(k) >= first) && (5'(k) <= last);
       last_mark[k] = (5'(k) == last) && (first <= last);
     end
+  end
+
+  for (genvar k = 0; k < CHUNK_BYTES; k++) begin : g_byte
+    assign start_mark[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) + LANE_START_BIT] & in_range[k];
+    assign end_mark[k] = rd_word[k / LANES][LANE_BITS * (k % LANES) + LANE_END_BIT] & in_range[k];
   end
 
 endmodule

@@ -5,7 +5,7 @@ package ibq_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // Sizes
-  localparam int IBQ_WINDOW_BYTES = 32;
+  localparam int IBQ_WINDOW_BYTES = 36;
   localparam int CHUNK_BYTES = 32;
   localparam int ENTRIES = 64;
   localparam int ENTRY_BITS = 6;

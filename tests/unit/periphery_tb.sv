@@ -10,6 +10,7 @@ module periphery_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  // A ring period slightly off 5 ns moves the phase between the two clocks through the run
   int   ring_period = 5007;
   int   ring_phase = 333;
   int   ring_jitter = 0;
