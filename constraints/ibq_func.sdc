@@ -1,0 +1,98 @@
+# ibq functional mode, in ps and fF
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Clocks are ideal until the flow sets clock_tree_built and reads this file
+# again. The port delays below then count from the registers' mean arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Functional mode holds scan_mode low, so the reset synchronizers drive the
+# resets and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds scan_en low, so the flops capture their D inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+# The queue macros have only a typical view, so they get a wider derate.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Chunk link and credit return (north)
+set chunk_inputs [get_ports chk_* -filter "direction == input"]
+set_input_delay {*}$core -max 560 $chunk_inputs
+set_input_delay {*}$core -min 0 $chunk_inputs
+set_output_delay {*}$core -max 500 [get_ports chk_credit]
+set_output_delay {*}$core -min 0 [get_ports chk_credit]
+
+# Decode slots, ready and parity flag (south)
+set slot_inputs [get_ports slot_* -filter "direction == input"]
+set slot_outputs [get_ports {slot_* mchk_*} -filter "direction == output"]
+set_input_delay {*}$core -max 625 $slot_inputs
+set_input_delay {*}$core -min 0 $slot_inputs
+set_output_delay {*}$core -max 625 $slot_outputs
+set_output_delay {*}$core -min 0 $slot_outputs
+
+# Resolved-branch update bus (east to west)
+set_input_delay {*}$core -max 680 [get_ports bru_in_*]
+set_input_delay {*}$core -min 0 [get_ports bru_in_*]
+set_output_delay {*}$core -max 680 [get_ports bru_out_*]
+set_output_delay {*}$core -min 0 [get_ports bru_out_*]
+
+# Configuration ring (west)
+set ring_inputs [get_ports {ring_in_* ring_node_id*}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan ports (west)
+set scan_inputs [get_ports scan_* -filter "direction == input"]
+set scan_outputs [get_ports scan_* -filter "direction == output"]
+set_input_delay {*}$core -max 625 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 625 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+
+# Asynchronous resets
+# rst_n and ring_rst_n are asynchronous at the pins and feed only the first
+# flop of their reset synchronizers. A zero input delay on the synchronizer's
+# clock makes their paths timed, and the bound below takes the place of the
+# clock's setup check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# The reset pins are bounded to the crossing limit without clock latency.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A reset pin may change at any time relative to the clock, so it has no
+# hold relation.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock-domain crossings
+# clk and ring_clk are asynchronous. Every path between them ends at the
+# first flop of a two-flop synchronizer, so it is bounded to the crossing
+# limit without clock latency.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound from the ring side to the core side.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same from the ring side to the core side.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
