@@ -2,16 +2,47 @@
 ibq design review
 =================
 
-The architecture plan was reviewed before any design work, by reviewers who had no part in it and
-worked from the requirements and the plan alone. They worked concrete cases through the plan in
-three passes: ordinary operation, then limits, errors and mode changes, then budgets (area, pins,
-timing). Nothing was simulated or built for that review; its timing and area figures are hand
-estimates from the kit's Liberty and LEF files. Each finding below has the case that fails, and
-the plan was fixed before design work began (R1 to R11).
+The plan was reviewed before any design work, from the requirements and the plan alone.
+Concrete cases were worked through it in three passes: ordinary operation, then limits, errors
+and mode changes, then budgets (area, pins, timing). Nothing was simulated or built for that
+review; its timing and area figures are hand estimates from the kit's Liberty and LEF files.
+Each finding below has the case that fails, and the plan was fixed before design work began (R1
+to R11).
 
 A second reading of the plan found four more faults (S1 to S4). Writing the specification found
-five more (N1 to N5). The cycle model (``model/ibq_model.py``) already shows some of the fixes;
-every other test named here is still to run, and its result is filled in when it has run.
+five more (N1 to N5). The cycle model (``model/ibq_model.py``) shows some of the fixes. The
+top-level bench has eleven runs: workload, latency, through, stall, branch, dry, parity,
+malformed, core_reset, ring_reset and limit. Every run passes on the RTL at W = 36 in the
+sign-off run ``signoff run signoff/ibq.toml --only lock,design,bench`` (PASS, with ``FIGURE
+ipc`` 7.795, ``FIGURE chunk_latency`` 8 and ``FIGURE through_cycles`` 2). The periphery unit
+bench (``tests/unit/periphery_tb.sv``) covers the configuration crossing in more detail. Floorplan,
+placed timing and port timing have not run yet.
+
+Deliberate faults, each in a copy of the RTL, show that the bench catches what the fixes
+prevent. The faults were run on the RTL before the read side took its final form.
+
+.. list-table:: Deliberate faults
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Bench runs that fail
+   * - Through bus with one station (one cycle pin to pin)
+     - all eleven
+   * - Hold register removed
+     - stall, branch, dry, malformed
+   * - ``slot_ready`` blocks the reset of OUT
+     - core_reset
+   * - Credit delay cut from 8 cycles to 1
+     - all eleven
+   * - Slot limit tied to 8 in the read side
+     - limit, core_reset, ring_reset
+   * - Two frees in one cycle counted as one credit
+     - branch, malformed
+   * - Group error without the slot-0 fallback
+     - parity
+   * - ``mchk_err`` raised for a poisoned group without a transfer
+     - parity
 
 Severity: **high** means wrong or lost data, or a missed target, in normal operation. **Medium**
 means a wrong outcome in a rare but legal case, or a budget that does not close. **Low** means a
@@ -38,8 +69,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - The stall holds the read side only (head, half loads, read addresses, SC, X1, X2, OUT).
        IN, WR, the tail, the credits, ``mchk_err`` and the stations run in every cycle.
      - bench run stall: stalls while predecode streams, credits conserved, through bus two
-       cycles during stalls
-     - not run yet
+       cycles during stalls (the through bus is checked in every run)
+     - bench passes on the RTL; fails with one station
    * - R2
      - A stall blocks the synchronous reset
      - OUT holds a group, ``slot_ready`` is low and ``rst_n`` falls. The clock gates that the
@@ -48,8 +79,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - high
      - Every clock-gate and register enable is the functional enable OR the domain's
        synchronous reset.
-     - bench run core_reset with ``slot_ready`` low
-     - not run yet
+     - bench run core_reset with ``slot_ready`` low and a full output
+     - bench passes on the RTL; fails when ``slot_ready`` blocks the reset of OUT
    * - R3
      - A chunk sent in the first cycle after reset is lost
      - Predecode starts with 64 credits and sends while the block's reset synchronizer still
@@ -59,7 +90,7 @@ test feature, or a claim of the plan that does not hold but costs no target.
        reset ends. The stations have no reset of the block. The specification gives each port's
        first accepting cycle after each reset.
      - bench runs core_reset and ring_reset: an access in exactly the first accepting cycle
-     - not run yet
+     - bench passes on the RTL; fails with the credit delay cut to 1
    * - R4
      - A toggle handshake loses or replays configuration when one side resets alone
      - SLOT_LIMIT is written an even number of times, then the core alone is reset: with a toggle
@@ -69,9 +100,9 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - SLOT_LIMIT crosses as state, sent again in every round of a repeating four-phase
        handshake. ERR_INJECT crosses as a one-shot request with acknowledge. ERR_COUNT is
        refreshed in every round.
-     - bench runs core_reset and ring_reset after even and odd write counts, with SLOT_LIMIT
-       not at its reset value
-     - not run yet
+     - bench runs core_reset (core resets after one and after two writes of SLOT_LIMIT) and
+       ring_reset, with SLOT_LIMIT not at its reset value
+     - bench passes on the RTL; fails with the slot limit tied to 8
    * - R5
      - A parity error that removes instructions is never reported
      - A flipped descriptor bit makes first > last. No slot starts in the chunk, nothing is
@@ -81,8 +112,9 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - Errors on every valid byte that the head passes over and on the descriptor of every freed
        chunk count for the group. One that lies in no delivered slot poisons slot 0, or makes
        an error-only group. ERR_INJECT reaches data, mark and descriptor bits.
-     - bench run inject: a data, a mark and a descriptor flip, each detected and counted
-     - not run yet
+     - bench run parity: data, mark, parity-bit and descriptor flips, each detected and
+       counted, and flips of unused bits not reported
+     - bench passes on the RTL; fails without the slot-0 fallback
    * - R6
      - The head stops on masked bytes after a taken branch
      - The branch ends at 0.10 (last 10). The target chunk has first 8, and its first
@@ -91,8 +123,9 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - high
      - After a chunk's last valid byte the head goes to the next chunk's first valid byte, so it
        always rests on a valid instruction start.
-     - bench run branch against the model; model self-test "taken branch with a partial chunk"
-     - model self-test passed; bench not run yet
+     - bench run branch against the bench's reference; model self-test "taken branch with a
+       partial chunk"
+     - model self-test passed; bench passes on the RTL
    * - R7
      - A half that does not hold its chunk is scanned
      - The queue runs dry with an instruction split across the last seam. The empty half is
@@ -103,7 +136,7 @@ test feature, or a claim of the plan that does not hold but costs no target.
        flag per bank.
      - bench run dry: the queue runs dry in mid-instruction and refills, credits and order
        checked
-     - not run yet
+     - bench passes on the RTL
    * - R8
      - The macro row does not fit the width
      - Nine even-odd pairs in one row with 14 um tap channels need 235 um plus room for the
@@ -131,19 +164,22 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - The bound joins the two stated points linearly, the window is chosen among those whose
        bound is reachable, and the locked goal is rewritten at the choice. Six-bit ring offsets
        make windows above 32 bytes reachable.
-     - cycle model table (``python3 model/ibq_model.py --table``); trial synthesis report at the
-       candidate windows
+     - cycle model table (``python3 model/ibq_model.py --table``); trial synthesis at the
+       candidate windows (specification, section Sizing); bench run workload
      - model, seeds 1 to 4: 24 to 38 bytes meet the bound by 0.24 or more, 39 by 0.066 to
-       0.078, 40 misses by 0.106 to 0.118; trial synthesis not run yet
+       0.078, 40 misses by 0.106 to 0.118. Trial synthesis chose W = 36 (47,878 cells on the
+       committed RTL, bound 7.25); bench ``FIGURE ipc`` 7.795 on the RTL. The locked goal still
+       reads 6.5; a goal of 7.25 is still to be added to the sign-off configuration.
    * - R11
      - ``mchk_err`` in the transfer cycle has no time
      - ``slot_ready`` arrives at 625 ps and ``mchk_err`` is due out at 625 ps, so the path has
        -40 ps before any gate, after the setup uncertainty.
      - medium
      - ``mchk_err`` is registered and pulses in the cycle after the poisoned transfer.
-     - port timing in ``func`` at SS; bench run inject checks the one-cycle offset; model
-       self-test "poisoned slot and a stall"
-     - model self-test passed; timing and bench not run yet
+     - port timing in ``func`` at SS; the bench checks the one-cycle offset in every run
+       (bench run parity drives the errors); model self-test "poisoned slot and a stall"
+     - model self-test passed; bench passes on the RTL and fails when ``mchk_err`` rises
+       without a transfer; port timing not run yet
    * - S1
      - A one-cycle stall makes the byte half load the wrong chunk
      - The mark half loads chunk c at edge Ek and the read address moves to c+2. Ek+1 is
@@ -154,7 +190,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
        byte half was due, and the byte half loads from it at the first edge after the stall.
      - one-cycle stalls at every phase: model self-test, whose check fails on the scheme without
        hold registers (20 of 32 stall cycles); bench run stall
-     - model self-test passed; bench not run yet
+     - model self-test passed; bench passes on the RTL and fails without the hold register
+       (runs stall, branch, dry, malformed)
    * - S2
      - Initial credits are lost if predecode leaves reset later than the queue
      - The core reset releases with a skew. The block grants its 64 credits from its first
@@ -163,9 +200,11 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - high
      - Grants start CREDIT_DELAY = 8 cycles after the internal reset ends, and predecode must
        count from then. Its reset may release up to 8 cycles after the block's.
-     - bench run core_reset with the sender's release skewed by 0 to 8 cycles; model self-test
-       "first credit after reset"
-     - model self-test passed; bench not run yet
+     - bench run core_reset with predecode released together with the block and as late as
+       allowed (counting its first credit in cycle 8); model self-test "first credit after
+       reset"
+     - model self-test passed; bench passes on the RTL and fails with the credit delay cut
+       to 1
    * - S3
      - The head can cross two seams in one cycle at windows of 32 bytes or less
      - W = 32, the head at 0.28, and chunk 1 ends at a taken branch at 1.9. The step's last end
@@ -177,7 +216,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
        every width.
      - bench run branch; model self-tests "head crosses two seams in one step" and "wait for a
        half that is not ready"
-     - model self-tests passed; bench not run yet
+     - model self-tests passed; bench passes on the RTL and fails when two frees count as one
+       credit (runs branch, malformed)
    * - S4
      - The configured slot limit is not applied to the first groups after a core reset
      - SLOT_LIMIT is 3 in the ring. A core reset alone resets the core's copy to 8, and the
@@ -187,7 +227,7 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - The core's copy resets to 1 and takes the ring's value at the first handshake round.
      - bench run core_reset: no group above the configured limit; the first groups may carry
        one slot
-     - not run yet
+     - bench passes on the RTL; fails with the slot limit tied to 8
    * - N1
      - The poison of a malformed slot depends on timing
      - W = 32. Byte 1.2 has a parity error, reported with chunk 1's group. Chunk 2 has an end
@@ -199,10 +239,13 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - medium
      - A malformed slot has no poison of its own. Its bytes are passed over by the step, so their
        errors are reported through the group error.
-     - ``python3 model/ibq_model.py --poison-timing``; bench run malformed with an injected error
-       in the chunk before a malformed one
+     - ``python3 model/ibq_model.py --poison-timing``; the bench fails any poison on a
+       malformed slot other than slot 0's group rule, in every run (runs parity and malformed
+       drive errors and malformed slots)
      - model: with the old rule 1 or 2 pulses by timing, and unknown after reset; with the fix,
-       1 pulse and no unknown; bench not run yet
+       1 pulse and no unknown. Bench passes on the RTL. The exact case above (an error in the
+       chunk before a malformed slot whose bytes reach into the other half) is not driven as
+       such.
    * - N2
      - An injection can be applied twice across a core reset
      - The core takes an armed ERR_INJECT and arms its injector at once, and the next chunk
@@ -213,8 +256,12 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - The core passes a taken request to its injector only when the round ends, after the ring
        has cleared arm. A reset before that point makes the core take the request again (if the
        ring still shows it armed) or drops it, never both.
-     - bench run core_reset with a reset just after an injection is taken
-     - not run yet
+     - periphery unit bench: core and ring resets at 96 points each across a round with
+       ERR_INJECT armed; bench runs core_reset and ring_reset with an injection before each
+       reset
+     - periphery unit bench: at most one injector request per arm at every point (core resets
+       at its default clocks: 88 applied once, 8 lost in the window that the specification
+       states); bench passes on the RTL
    * - N3
      - Handshake data can change while the other side captures it
      - The ring raises ``req`` with SLOT_LIMIT 3 presented, and a ring reset in the next ring
@@ -224,10 +271,12 @@ test feature, or a claim of the plan that does not hold but costs no target.
        same way at a core reset.
      - medium
      - The presented registers on both sides have no reset and load only at the start of their
-       own phase. A reset changes ``req`` or ``ack`` only.
-     - clock-domain crossing check at sign-off; bench run ring_reset with a reset one ring cycle
-       after a round starts
-     - not run yet
+       own phase. A reset changes ``req`` or ``ack`` only. The head loop also takes a limit of
+       0 as 1.
+     - clock-domain crossing check at sign-off; periphery unit bench with ring resets at 96
+       points across a round; bench run ring_reset
+     - periphery unit bench: the core adopts exactly the ring's value after every reset point;
+       bench passes on the RTL; crossing check not run yet
    * - N4
      - A second injection request can replace one that is still pending
      - A test arms ERR_INJECT, sees arm clear, and arms again before any chunk is written. The
@@ -237,8 +286,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - None. The outcome is specified in the interface specification, section Where requests
        meet, and a test waits for ERR_COUNT to rise before it arms again. The ring cannot see the
        injector without another field in the handshake, and the feature serves tests only.
-     - bench run inject, one request at a time
-     - not run yet
+     - bench run parity, one request at a time
+     - bench passes on the RTL
    * - N5
      - Invalid bytes take up window positions
      - The plan says that masked bytes never use up the window. With W = 24 and chunks that each

@@ -222,13 +222,14 @@ carries 4 fF, in both modes.
      - 1
      - both
      - in 625 ps
-     - test mode; holds both synchronized resets inactive
+     - test mode; holds both synchronized resets inactive and opens the clock gates
    * - ``scan_in``
      - in
      - 24
      - both
      - in 625 ps
-     - chain inputs; chains 0 to 22 on ``clk``, chain 23 on ``ring_clk``
+     - chain inputs; 23 chains on ``clk`` and one on ``ring_clk``, assigned to the pins by
+       scan insertion, which reports the assignment
    * - ``scan_out``
      - out
      - 24
@@ -490,8 +491,9 @@ Where requests meet
    * - Case
      - Outcome
    * - A bank read of the entry being written at the same edge
-     - The read returns unknown data, which is never used. The chunk is first read at the next
-       edge. The latency of 8 cycles already counts this.
+     - Does not occur. A bank reads a chunk only once its count of written chunks has stepped,
+       which happens at the write edge, so the chunk is first read at the next edge. The
+       latency of 8 cycles already counts this.
    * - A credit grant and a credit return in one cycle
      - Both take effect: the pending count drops by the grant and rises by the frees at the
        same edge. No credit is lost or counted twice.
@@ -530,11 +532,16 @@ Where requests meet
      - The second replaces the first: one bit flips.
    * - A core reset while the core holds an injection request
      - A request that the core has taken but not passed to its injector is taken again at the
-       next round if the ring still shows it armed, and is dropped if the ring has already
-       cleared arm. A request already in the injector is cleared. No request is applied twice.
+       next round if the ring still shows it armed. If the ring has already cleared arm, the
+       request is lost: ERR_INJECT reads disarmed and no bit is flipped. (When the core's reset
+       has already ended while the core still sees ``req`` high, the core takes the request again
+       and applies it once.) A request already in the injector is cleared. No request is applied
+       twice.
    * - A core reset during a handshake round
      - The core lowers ``ack`` and uses SLOT_LIMIT 1. The round completes or restarts, and the
-       core takes the ring's values within one round time after its reset ends.
+       core takes the ring's values within one round time after its reset ends. An ``ack`` that
+       the core raises after the reset for a round that the ring side has ended is never taken,
+       because the ring side takes ``ack`` only on two consecutive high samples.
    * - A ring reset during a handshake round
      - The ring lowers ``req``; the data presented to the core does not change. The core takes
        the reset values within two round times after the ring reset ends.

@@ -66,12 +66,14 @@ and a register loaded at Ek holds its new value in cycle k.
      - north band, macro channels
    * - RD
      - E3
-     - Each bank's macros sample the bank's read address (the next chunk of that parity).
+     - Each bank's macros sample the bank's read address, its count of loaded chunks, which
+       points at the next chunk of that parity.
      - macro block
    * - WM
      - E4
-     - The mark half of that parity loads the chunk on arrival: marks, descriptor and a
-       descriptor error flag from the descriptor parity.
+     - A mark half loads the chunk on arrival (the head half for the head chunk, the next half
+       for the chunk after it): marks of the valid bytes, descriptor and a descriptor error
+       flag from the descriptor parity.
      - centre of the window band
    * - SC
      - E5
@@ -81,13 +83,14 @@ and a register loaded at Ek holds its new value in cycle k.
      - centre (loop), byte slices (byte halves)
    * - X1
      - E6
-     - Compaction stage 1: each slot takes a coarse span of the 64-byte ring by the high bits
-       of its ring offset, with the bytes' error flags.
+     - Compaction stage 1: each slot takes a 22-byte span of the 64-byte ring from an
+       8-byte-aligned base chosen by the high three bits of its ring offset, with the bytes'
+       error flags.
      - compaction band
    * - X2
      - E7
-     - Compaction stage 2: each slot's 15 bytes by the low bits of its offset, its length and
-       its own poison.
+     - Compaction stage 2: each slot's 15 bytes, shifted by the low three bits of its offset,
+       its length and its own poison.
      - compaction band
    * - OUT
      - E8
@@ -100,13 +103,14 @@ the ring by its absolute ring offset, so no rotation of the whole window lies on
 **Latency.** A chunk that reaches an empty queue in cycle 0 shows its first instruction at the
 south pins in cycle 8. The count is one edge per stage from E1 to E8 with no wait between them.
 The write at E2 can be read at E3 because a macro word is readable from the edge after its
-write. The bank's read address already points at the chunk, because a bank always reads the
-next chunk of its parity that its half has not loaded. The mark half is free and loads on
-arrival at E4, so the loop works on the chunk in cycle 4. The requirements bound the latency at 9
+write. The bank's read address already points at the chunk, because it is the bank's count of
+loaded chunks, and the bank reads as soon as its count of written chunks moves ahead of it. The
+head half is empty and loads on arrival at E4, so the loop works on the chunk in cycle 4. The
+requirements bound the latency at 9
 cycles (section 5). The spare cycle is kept for a bus station if the bus plan needs one. The
 figure assumes that the head rests in this chunk and that the chunk holds a complete first
 instruction. It is shown by the model's self-test (case "latency from an empty queue") and is
-measured by the bench as ``FIGURE chunk_latency``.
+measured by the bench as ``FIGURE chunk_latency``, which was 8 on the RTL (bench run latency).
 
 The macro's clock-to-output time is 218 ps and its setup time 50 ps in a typical-only Liberty
 model, so every path into or out of a macro carries a 10% derate. These figures are estimates
@@ -116,23 +120,42 @@ until a characterized model exists.
 Window ring and head loop
 =========================
 
-**Ring.** The two window halves hold two chunks and together form a 64-byte ring. Byte j of
-chunk c sits at ring position {c[0], j}, so even chunks fill positions 0 to 31 and odd chunks
-positions 32 to 63. The wrap from chunk 63 to chunk 0 is an ordinary seam from an odd chunk to an even one.
+**Ring.** The two byte halves hold the data of two chunks and together form a 64-byte ring.
+Byte j of chunk c sits at ring position {c[0], j}, so even chunks fill positions 0 to 31 and odd
+chunks positions 32 to 63. The wrap from chunk 63 to chunk 0 is an ordinary seam from an odd
+chunk to an even one. Each byte half belongs to one bank and is placed per byte slice under its
+macros. It holds the data and one error flag per byte of the last chunk of its parity whose
+marks were loaded, and it loads one edge after that mark load, which is exactly the lag between
+the loop's result (SC) and the first use of bytes (X1). Whenever X1 takes bytes, the byte halves
+therefore hold the chunks whose marks the loop used for those slots. The hold register of each
+bank (section Bank reads) is even or odd in the same way.
 
-Each half is split in two registers. The mark half holds the start and end marks, the
-descriptor, its error flag, the chunk index and a valid bit, and sits at the centre of the width
-with the loop. The byte half holds the data and one error flag per byte and is placed per byte
-slice under its macros. The byte half loads one edge after the mark half, which is exactly the lag between the loop's
-result (SC) and the first use of bytes (X1). Whenever X1 takes bytes, the byte halves therefore
-hold the chunks whose marks the loop used for those slots.
+**Mark halves.** The start and end marks, the descriptor and the descriptor error flag of the
+same two chunks are held in two mark halves at the centre of the width, with the loop. The mark
+halves are not even and odd. The head half holds the head chunk and the next half holds the
+chunk after it, so the loop sees them as one 64-position pair (head chunk at pair positions 0 to
+31, next chunk at 32 to 63) and never selects by bank. Selecting the halves by bank at the start
+of the loop cost about 250 ps of the loop's path in timing before placement, so the halves are
+ordered by the head instead, and the SC registers turn pair positions back into ring positions
+by the head chunk's parity. A mark half keeps the marks of the valid bytes only (they are masked
+as the half loads), the first and last valid byte, the last valid byte as a one-hot mask, the
+branch tag and flag, the descriptor error flag and a valid bit.
 
-A half's valid bit is set when the half loads a chunk and cleared when the head leaves that
-chunk. A half only ever holds the head chunk or the chunk after it.
+A mark half loads from the read data of its chunk's bank. When the step moves the head on by
+one chunk, the head half takes the next half's contents and the next half loads the chunk after
+it from the bank of the chunk that the head left. When the step moves the head on by two chunks,
+each half loads from its own bank as soon as that bank's data is fresh (section Bank reads). A
+half's valid bit is set when the half loads and cleared when the head leaves the head chunk,
+unless the half loads at that edge. The head half only ever holds the head chunk, and the next
+half the chunk after it.
 
-**Head.** The head is a chunk index h (6 bits) and a byte offset p (5 bits), with a pending flag
-while chunk h is not held and p is therefore not yet known. A pending head takes p from the
-chunk's first valid byte when the chunk loads. After a core reset the head is chunk 0, pending.
+**Head.** The head is the parity of the head chunk (one bit) and a 32-bit mask of the head
+chunk's bytes at or after the head byte, so the head byte p is the lowest byte in the mask. The
+loop keeps no chunk index. Each bank's read control counts the chunks loaded from it (section
+Bank reads), and that count addresses the bank's next chunk. Below, h names the head chunk. The
+head is pending while the head half does not hold chunk h. A pending head takes p from the
+chunk's first valid byte, from the bank's read data, at the edge at which the head half loads.
+After a core reset the head is chunk 0 (even), pending.
 
 **Window.** The window is W = ``WINDOW_BYTES`` ring positions from the head in ring order,
 restricted to chunks h and h+1: positions past the end of chunk h+1 are absent. Byte j of chunk c
@@ -152,24 +175,36 @@ In each cycle that is not stalled, the loop applies the first of these rules tha
    valid end mark, and s_k is the first valid start mark after e_(k-1) and no later than e_k,
    where e_(-1) is the position before the head. Slot k has length e_k - s_k + 1 and starts at
    ring position s_k. The slot is malformed, with length 0, when no start mark lies in that
-   interval (it then starts at e_(k-1) + 1) or when its length would exceed 15. The new head
-   is the byte after e_(n-1) when that byte is a valid byte of the same chunk, and otherwise the
-   first valid byte of the next chunk. Every chunk before the new head's chunk is freed: none,
-   one or two.
+   interval or when its length would exceed 15. A malformed slot without a start mark starts
+   at e_(k-1) + 1, which is the head for slot 0, even when that byte is not valid. One that is
+   too long starts at s_k. The new head is the byte after e_(n-1) when that byte is a valid
+   byte of the same chunk, and otherwise the first valid byte of the next chunk. Every chunk
+   before the new head's chunk is freed: none, one or two.
 3. The window holds no valid end mark and every position is decided. One malformed slot is
-   formed at the head. The head moves to the first valid byte of chunk h+1, and chunk h is
-   freed.
+   formed: ring offset at the head, length 0, no branch flag and tag 0. The head moves to the
+   first valid byte of chunk h+1, and chunk h is freed.
 4. Otherwise the loop waits, because a chunk that the window needs is not held yet.
 
 A second start mark inside one instruction is ignored. Rule 3 applies when an instruction runs
 past the window without an end mark. The rest of its chunk is then passed over, and the stream
-resumes at the next chunk. The loop uses marks, descriptors and valid bits only. Byte data and parity never
-feed it.
+resumes at the next chunk. The loop uses marks, descriptors and valid bits only. Byte data and
+parity never feed it.
+
+The loop takes a SLOT_LIMIT of 0 as 1 and one above 8 as 8. The ring register never holds such a
+value, because a write of one is ignored (interface specification, section Configuration ring),
+so this only keeps the head moving whatever the core's copy holds.
+
+The loop masks the pair's end marks to the window and counts them with a parallel prefix
+network whose counts saturate at 8. The same counts give each slot's end, and a segmented prefix
+over the start marks, cut at each end mark, gives each slot's first start. The loop feeds back
+through the head and the mark halves. It also steps the banks' loaded counts and the free count.
+The slot offsets, lengths and tags come from the same counts but feed the SC registers alone.
 
 The stream of slots does not depend on timing, only the grouping does. When chunk h+1 is not
 held, rule 2 counts the end marks in chunk h only, and these are the same first end marks that
 it would count with chunk h+1 held. The bench's reference model applies the rules with every
-chunk held, and the cycle model reproduces both the stream and the grouping.
+chunk held. The cycle model reproduces the stream. Its grouping differs from the RTL's where the
+RTL loads a chunk one edge late (section Bank reads), because the model loads it at once.
 
 **Slot fields.** A slot delivers its length and the 15 ring bytes from its start. Bytes 0 to
 len-1 are the instruction; bytes past the length are not specified. ``slot_brvalid`` is set
@@ -183,13 +218,21 @@ returns one credit through the credit counter (section Credits).
 Examples
 --------
 
-These cases are worked by hand and checked by the cycle model's self-test
-(``python3 model/ibq_model.py --selftest``, which reported 13 passed, 0 failed). Unless stated,
-W = 32, SLOT_LIMIT = 8, ``slot_ready`` is high, and chunks 0, 1 and 2 reach an empty queue in
-cycles 0, 1 and 2. Chunk 0 then loads at E4 and is held in cycle 4, chunk 1 in cycle 5, and
-chunk 2 in cycle 6 at the earliest, because bank e reads chunk 2 only from the edge after it
-loaded chunk 0 (section Bank reads). A step in cycle t reaches the south pins in cycle t+4.
-Positions are written chunk.byte.
+These cases are worked by hand. The cycles given are those of the RTL at the window stated, read
+from a directed simulation of each case on the top level (RTL of commit ba18ea1), which is not
+kept as a test; the bench's runs cover the same rules against the reference. Unless stated, W = 32, SLOT_LIMIT = 8,
+``slot_ready`` is high, and chunks 0, 1 and 2 reach an empty queue in cycles 0, 1 and 2. Chunk 0
+then loads into the head half at E4 and is held in cycle 4. Bank o's read data holds chunk 1 from
+E4. If the step of cycle 4 stays in chunk 0, the next half loads chunk 1 at E5. If the step
+leaves chunk 0, the head half loads chunk 1 one edge later, at E6 (section Bank reads). Chunk 2
+is held from cycle 6 at the earliest, because bank e reads chunk 2 only from the edge after it
+loaded chunk 0. A step in cycle t reaches the south pins in cycle t+4. Positions are written
+chunk.byte.
+
+The cycle model's self-test (``python3 model/ibq_model.py --selftest``, 13 passed, 0 failed)
+checks the same slots. The model loads chunk 1 at E5 in every case, so where the step of cycle 4
+leaves chunk 0 its later groups reach the pins one cycle or more earlier than the RTL's. Each
+such case says so.
 
 **Latency from an empty queue.** Chunk 0 holds eight 4-byte instructions. In cycle 4 rule 2
 forms eight slots, the head moves to chunk 1 (pending) and chunk 0 is freed. The group is at the
@@ -219,24 +262,33 @@ stray end mark at 1.3. Chunk 2 holds eight 4-byte instructions.
      - 0
      - cycle 8
    * - 5
+     - 1, pending
+     - 4
+     - none
+     - 1, pending
+     - none
+     - no group
+   * - 6
      - 1.8
      - 2
-     - 4, 5, 3, 6, 2, 4
-     - 2, pending
+     - 4, 5, 3, 6, 2, 4, 4, 4
+     - 2.8
      - 1
-     - cycle 9
-   * - 6
-     - 2.0
+     - cycle 10
+   * - 7
+     - 2.8
      - 2
-     - eight of 4
+     - six of 4
      - 3, pending
      - 2
-     - cycle 10
+     - cycle 11
 
 The stray marks lie on invalid bytes and are ignored. After the branch the head goes to the
-target's first valid byte, 1.8, and not to 0.11. In cycle 5 the window also covers 2.0 to 2.7,
-but chunk 2 is not held yet, so only chunk 1's six end marks count. With chunk 2 held the step
-would also take two instructions of chunk 2; the stream is the same.
+target's first valid byte, 1.8, and not to 0.11. The step of cycle 4 leaves chunk 0, so the head
+half loads chunk 1 at E6, and the next half loads chunk 2 at the same edge. In cycle 6 the window
+covers 1.8 to 2.7 with both chunks held, so the step takes chunk 1's six instructions and the
+first two of chunk 2. The cycle model holds chunk 1 in cycle 5 without chunk 2 and delivers the
+same stream as groups of 3, 6 and 8 slots in cycles 8, 9 and 10.
 
 **The head crosses two seams in one cycle.** Chunk 0 holds instructions of 6, 6, 6, 6 and 4
 bytes from 0.0 and a 6-byte instruction from 0.28 that ends at 1.1. Chunk 1 has first 0, last 9
@@ -276,16 +328,21 @@ Chunk 2 has first 4 and seven 4-byte instructions.
      - cycle 10
 
 In cycle 5 the last end mark, 1.9, is the last valid byte of chunk 1, so the head passes two
-seams and both halves are freed at the same edge. Bank e's read data already holds chunk 2, so
-the even half reloads at that edge. A partial chunk after the head chunk makes this possible at
-every window width. With full chunks it needs a window above 32 bytes.
+seams and both chunks are freed at the same edge. Bank e's read data already holds chunk 2, so
+the head half loads it at that edge. Here the step of cycle 4 stays in chunk 0, so the next half
+holds chunk 1 from cycle 5, and the RTL and the model agree. A partial chunk after the head chunk
+makes a two-seam step possible at every window width. With full chunks it needs a window above
+32 bytes.
 
 **An empty chunk.** Chunk 0 and chunk 2 hold eight 4-byte instructions each. Chunk 1 has first 5
-and last 4, so no valid byte. In cycle 4 rule 2 forms eight slots. In cycle 5 rule 1 moves the
-head from 1.5 to chunk 2 and frees chunk 1 with no slot. In cycle 6 rule 2 forms eight slots.
-Groups reach the pins in cycles 8 and 10, and no slot is valid in cycle 9. When chunk 1's
-descriptor has a parity error, the step of cycle 5 forms an error-only group: no slot is valid
-in cycle 9 and ``mchk_err`` pulses in cycle 10.
+and last 4, so no valid byte. In cycle 4 rule 2 forms eight slots and the head moves to chunk 1.
+The head half loads chunk 1 at E6, so the loop waits in cycle 5. In cycle 6 rule 1 moves the
+head from 1.5 to chunk 2, which the next half has held since E6, and frees chunk 1 with no slot.
+In cycle 7 rule 2 forms eight slots. Groups reach the pins in cycles 8 and 11, and no slot is
+valid in cycles 9 and 10. When chunk 1's descriptor has a parity error (a flipped tag bit), the
+step of cycle 6 forms an error-only group: it is at OUT in cycle 10 with no valid slot, and
+``mchk_err`` pulses in cycle 11. The cycle model gives groups in cycles 8 and 10 and the pulse in
+cycle 10.
 
 **Malformed marks.** Chunk 0 holds a 4-byte instruction at 0.0, an end mark at 0.7 with no start
 mark in 0.4 to 0.7, a start mark at 0.8 whose next end mark is at 0.24, and instructions at
@@ -310,19 +367,30 @@ eight 4-byte instructions.
      - 0
      - cycle 8
    * - 5
+     - 1, pending
+     - 4
+     - none
+     - 1, pending
+     - none
+     - no group
+   * - 6
      - 1.0
      - 3
      - 0 at 32 (no end mark in the window)
      - 2, pending
      - 1
-     - cycle 9
-   * - 6
+     - cycle 10
+   * - 7
      - 2.0
      - 2
      - eight of 4
      - 3, pending
      - 2
-     - cycle 10
+     - cycle 11
+
+The head half loads chunk 1 at E6, after the step of cycle 4 has left chunk 0. In cycle 6 the
+window from 1.0 covers chunk 1 only, so every position is decided and rule 3 applies. The cycle
+model takes the steps in cycles 4, 5 and 6, with the groups at the pins in cycles 8, 9 and 10.
 
 **Slot limit.** With SLOT_LIMIT = 3 and chunk 0 holding eight 4-byte instructions, the steps of
 cycles 4, 5 and 6 form groups of 3, 3 and 2 slots, at the pins in cycles 8, 9 and 10.
@@ -339,8 +407,10 @@ two cycles either way, and the sustained workload never meets it (section Sizing
 **Invalid bytes in the window.** W = 24. Six chunks each have first 20 and three 4-byte
 instructions, at 20, 24 and 28, and each ends in a predicted-taken branch to byte 20 of the next.
 The window from c.20 holds the three instructions of chunk c and the twelve invalid bytes c+1.0
-to c+1.11, so each step forms three slots, in cycles 8 to 13 at the pins. A window that counted
-valid bytes only would reach six instructions (design review, finding N5).
+to c+1.11, so each step forms three slots. A window that counted valid bytes only would reach six
+instructions (design review, finding N5). The chunks arrive one per cycle just as the head
+needs them, so every other step enters a chunk that the head half loads one edge late, and the
+groups reach the pins in cycles 8, 10, 11, 13, 14 and 16. The cycle model gives cycles 8 to 13.
 
 **A stall and a poisoned slot.** Chunk 0 holds eight 4-byte instructions, and byte 0.5 has a
 parity error. ``slot_ready`` is low in cycle 8, so the group is held in cycle 8 and taken in
@@ -350,19 +420,35 @@ cycle 9 with slot 1 poisoned. ``mchk_err`` pulses in cycle 10.
 Bank reads
 ==========
 
-The nine macros of a bank share one read address, a register that points at the next chunk of
-the bank's parity that the half has not loaded yet. Read addresses come from registers and never
-from the loop. A macro samples its address at every edge, and its output holds the word from
-that edge on. A word is readable from the edge after its write. A read at the write edge returns
-unknown data, which is never used.
+Each bank keeps two counters, modulo 64 (twice its 32 words): the chunks written into it and the
+chunks that a mark half has loaded from it. The written count steps at the write edge and the
+loaded count at each mark load from the bank. The nine macros of the bank share one read address,
+the low five bits of the loaded count, and read while the two counts differ, that is while a
+written chunk waits. Read addresses therefore come from registers and never from the loop. The
+loop's load enables arrive late in the cycle and only step the loaded count. A macro's output
+holds the word sampled at an edge from that edge on. A word is readable from the edge after its
+write, and because the written count steps at the write edge, no bank ever reads a word at the
+edge at which it is written.
 
-The bank's read data is "arrived" for a mark load when the macro sampled the address of a chunk
-that was written at an earlier edge, and the address has not moved since. A half whose valid bit
-is low loads at the first edge at which its bank's data has arrived (load on arrival). The 8-cycle
-latency relies on it. When the loop frees a half at an edge and the bank's data for the next
-chunk of that parity has already arrived, the half loads that chunk at the same edge
-(same-edge reload). Without it, every seam would leave a half empty for one cycle. Both load
-enables are outputs of the loop and sit at the centre with it.
+The bank's read data is fresh, a registered flag per bank, when the macros sampled the address of
+a written chunk at the last edge and that edge was not a mark load from this bank. A mark half
+loads only from fresh data. An empty half loads at the first edge at which its bank's data is
+fresh (load on arrival), and the 8-cycle latency relies on it. When the step frees a chunk at an
+edge and the data for the chunk that must replace it is already fresh, the half loads it at the
+same edge (same-edge reload). Without it, every seam would leave a half empty for one cycle. The
+load enables are outputs of the loop and sit at the centre with it.
+
+**A load one edge late.** One case loads a cycle later than it could. When a step moves the head
+on by one chunk into a chunk that the next half does not hold yet, but whose read data is fresh
+at that edge, the chunk stays in its bank's read data and the head half loads it at the next
+edge. The next half takes the chunk after it at the first edge at which that is fresh, as usual.
+Loading the head half from the bank at once would put the next half's valid bit on the select of
+the head half's wide load. The cost is small in streaming, because the next half usually holds
+the next chunk well before the head reaches it: on the sustained workload at W = 36 the read-side
+unit bench (``tests/unit/read_side_tb.sv``) measured a stream throughput of 7.801 instructions
+per cycle with it, against 7.824 for loading at once. It delays chunks that reach the queue just
+as the head needs them, as in the examples "A taken branch with a partial chunk", "An empty
+chunk", "Malformed marks" and "Invalid bytes in the window".
 
 At the edge at which a mark half loads chunk c, the macros sample address c a second time and
 the read address moves on to c+2. The byte half loads the second read at the next edge, and the
@@ -373,44 +459,45 @@ macros sample c+2 from that edge on.
 
    * - Edge
      - Macros sample
-     - Mark half
+     - Mark load from this bank
      - Byte half
      - Read address after the edge
    * - Ek-1
-     - c (arrives)
-     - empty or freed
+     - c (fresh after this edge)
+     - none
      - previous chunk
      - c
    * - Ek
      - c (second read)
-     - loads c
+     - c
      - previous chunk
      - c+2
    * - Ek+1
-     - c+2 (arrives)
-     - holds c
+     - c+2 (fresh after this edge)
+     - none, because the data is not fresh
      - loads c
      - c+2
    * - Ek+2
      - c+2
-     - loads c+2 if freed at this edge
+     - c+2 if a half needs it
      - holds c
      - c+4 if loaded
 
-A bank therefore delivers a new chunk's marks at most every other edge. Because the halves
-alternate by parity, the head can take one new chunk per cycle. It needs new chunks of one
-parity at two consecutive edges only after a two-seam step, or when both halves load at one edge
-as the queue refills after running dry. The next step then waits one cycle (the example "A half
-that is not ready"). The plan's claim that a window up to 32 bytes
-never crosses two seams holds only for full chunks (design review, finding S3).
+A bank therefore delivers a new chunk's marks at most every other edge. Because consecutive
+chunks alternate between the banks, the head can take one new chunk per cycle. It needs new
+chunks of one parity at two consecutive edges only after a two-seam step, or when both halves
+load at one edge as the queue refills after running dry. The next step then waits one cycle (the
+example "A half that is not ready"). The plan's claim that a window up to 32 bytes never crosses
+two seams holds only for full chunks (design review, finding S3).
 
 **Stall and the hold register.** A stalled edge loads no mark half and holds the read
 addresses. A byte half that is due at a stalled edge cannot wait for the stall to end, because
 its bank's address moved on at the mark load, so the macros' output changes to the next chunk.
-Each bank therefore has a hold register of 352 bits (the eight byte macros' lanes). It captures
-the read data at the first stalled edge at which the byte half was due, and the byte half loads
-from it at the first edge after the stall. The due flag clears when the hold register captures,
-so a longer stall never captures again.
+Each bank therefore has a hold register of 352 bits (the eight byte macros' lanes). The byte half
+is due at the edge after each mark load from its bank. When that edge is stalled, the hold
+register captures the read data, and the byte half loads from it at the first edge after the
+stall. A stalled edge loads no mark half, so no byte half is due at the edge after it, and a
+longer stall never captures again.
 
 .. list-table:: One bank under a two-cycle stall
    :header-rows: 1
@@ -418,31 +505,31 @@ so a longer stall never captures again.
    * - Edge
      - Stalled
      - Macros sample
-     - Mark half
+     - Mark load from this bank
      - Byte half
      - Hold register
    * - Ek
      - no
      - c (second read)
-     - loads c
+     - c
      - previous chunk
      - idle
    * - Ek+1
      - yes
      - c+2
-     - holds c
+     - none
      - due, not loaded
      - captures c
    * - Ek+2
      - yes
      - c+2
-     - holds c
+     - none
      - previous chunk
      - holds c
    * - Ek+3
      - no
      - c+2
-     - may load c+2
+     - c+2 if a half needs it
      - loads c from the hold register
      - idle
 
@@ -460,8 +547,9 @@ unchanged, and the byte-half loads (through the hold register). IN, WR, the tail
 credit counter, ``chk_credit``, ``mchk_err`` and both through-bus stations run in every cycle,
 because the chunk link has no back-pressure and its credits already reserve the entry.
 ``slot_ready`` drives only register and clock-gate enables (the head loop's among them) and the
-``mchk_err`` register, through a buffer tree, in what its 625 ps input delay leaves of the cycle. Every register enable is the functional enable OR the domain's
-synchronous reset, so a stall never blocks a reset.
+``mchk_err`` register, through a buffer tree, in what its 625 ps input delay leaves of the cycle.
+Every register enable is the functional enable OR the domain's synchronous reset, so a stall
+never blocks a reset.
 
 
 Parity and error attribution
@@ -491,9 +579,11 @@ Parity is even over each stored field and is generated in WR.
      - written 0, not checked
 
 The checks run as the halves load. The byte half computes one error flag per byte, the XOR of
-its 11 lane bits, from the bank's second read or from the hold register. The mark half computes a
-descriptor error flag as it loads. Marks feed the loop before any check, so a flipped mark can
-change instruction boundaries; its byte's error flag reports it.
+its 11 lane bits, from the bank's second read or from the hold register. The descriptor error
+flag is computed from the bank's read data and loads with the mark half. Marks feed the loop
+before any check, so a flipped mark can change instruction boundaries; its byte's error flag
+reports it. The group error below is formed at the X1 edge from the SC pass mask and the byte
+halves' flags, which by then belong to the chunks of the step.
 
 Errors are attributed per step.
 
@@ -529,10 +619,12 @@ The block grants predecode one credit per free entry. A credit counter holds the
 credits. It is preset to 64 by the core reset and grants one credit per cycle on ``chk_credit``
 (registered) while it is non-zero, starting ``CREDIT_DELAY`` = 8 cycles after the reset ends. Each
 freed entry adds one to it, up to two per cycle, so a burst of frees is returned over later
-cycles. A grant and a return at the same edge both take effect. The entry freed by the step of
-cycle t adds to the counter at the edge that ends cycle t+1, so its credit is on ``chk_credit``
-in cycle t+3 at the earliest. At every edge the credits on their way to predecode or held by it,
-the chunks on their way to the queue, the occupied entries and the pending count add up to 64. The protocol, including the rule for
+cycles. A grant and a return at the same edge both take effect. The read side registers its free
+count (0, 1 or 2) at the edge that ends the step's cycle, and the count is 0 while the read side
+is stalled or in reset. The entry freed by the step of cycle t therefore adds to the counter at
+the edge that ends cycle t+1, and its credit is on ``chk_credit`` in cycle t+3 at the earliest.
+At every edge the credits on their way to predecode or held by it, the chunks on their way to the
+queue, the occupied entries and the pending count add up to 64. The protocol, including the rule for
 predecode's own reset, is in the interface specification, section Chunk link.
 
 
@@ -549,60 +641,97 @@ through a repeating four-phase handshake:
 
 1. The ring side, with ``req`` low and ``ack`` seen low, loads the presented registers from
    SLOT_LIMIT and ERR_INJECT and raises ``req`` one ring cycle later.
-2. The core side sees ``req`` through a two-flop synchronizer, takes SLOT_LIMIT and the
-   injection fields, and raises ``ack`` together with the error count and whether it took an
-   armed request.
-3. The ring side sees ``ack`` high on two successive ring edges, loads the count into the
-   ERR_COUNT shadow, clears ERR_INJECT's arm bit if the core took the request, and lowers
-   ``req``.
+2. The core side sees ``req`` high through a two-flop synchronizer and captures SLOT_LIMIT and
+   the injection fields. At the same edge it loads a snapshot of the error count and whether it
+   took an armed request, and it raises ``ack`` one core cycle later.
+3. The ring side sees ``ack`` high on two consecutive ring edges, loads the count into the
+   ERR_COUNT shadow, clears ERR_INJECT's arm bit if the core took an armed request, and lowers
+   ``req``. A single high sample sends it back to waiting for ``ack``.
 4. The core side sees ``req`` low and lowers ``ack``. If it took an armed request in this round,
-   it passes it to the injector now, after the ring side has cleared the arm bit. The ring side
-   starts the next round when it sees ``ack`` low.
+   it passes the injection to the write side at that edge, after the ring side has cleared the
+   arm bit. The ring side starts the next round when it sees ``ack`` low.
 
-The data of each direction is loaded only at the start of its phase, into registers that no
-reset changes, and is synchronized by two-flop synchronizers that are read only while the
-qualifying ``req`` or ``ack`` is high. A reset of either side changes ``req`` or ``ack`` only, so
-the other side never captures data that is changing (design review, finding N3). The core's
-SLOT_LIMIT copy resets to 1 and takes the ring's value at the first round after the reset
-(finding S4). An injection is passed to the injector only when its round ends, so a reset of
-either side can drop it but never applies it twice (finding N2).
+Each data bit crosses through a two-flop synchronizer of its own (``ibq_sync``): 15 bits toward
+the core (limit, arm, macro and bit) and 17 toward the ring (count and taken flag). A receiving
+side samples them only after it has seen the synchronized ``req`` or ``ack``. The ring side holds
+its presented registers stable from one ring cycle before ``req`` rises until it sees ``ack``
+low again. The core holds its snapshot and taken flag from one core cycle before ``ack`` rises
+until its next capture. Neither set of registers has a reset, so a reset of either side changes
+only ``req`` or ``ack`` and never data that the other side is sampling (design review, finding
+N3). The core's SLOT_LIMIT copy resets to 1 and takes the ring's value at the first round after
+the reset (finding S4).
 
-The crossing's times depend on the phase between the two clocks. They have bounds, derived
-below, and are to be measured by the bench. The round-time bound counts each of the four phase changes as at most
-three cycles of the receiving clock through its synchronizer plus one edge to act, and adds the
-ring side's present cycle and second sample of ``ack``.
+**Stale acknowledge.** After a reset of either side, the core can raise ``ack`` for a round that
+the ring side has already ended or abandoned. Such an ``ack`` falls within five core cycles of
+``req`` falling, while the ring side's second sample comes at least two ring cycles after
+``req`` fell. The two-sample rule of step 3 therefore never takes it. The rule relies on two
+ring periods (10 ns) exceeding five core periods (6.25 ns).
 
-.. list-table:: Crossing times (bounds; to be measured)
+**Injection across resets.** The core captures an armed request in step 2 and passes it to the
+write side only in step 4, after the ring side has cleared arm, so a reset of either side never
+causes a second injection (finding N2). A core reset before the ring side clears arm leaves the
+request armed, and the core takes it again at the next round. A core reset that falls after the
+ring side has cleared arm and before the core has seen ``req`` low loses the injection:
+ERR_INJECT then reads disarmed and no bit is flipped. The one exception is a core reset that has
+already ended while the core still sees ``req`` high; the core then captures the request again
+and applies it once. A ring reset clears an armed request that the core has not taken, and an
+injection that the core has taken is still applied.
+
+The crossing's times depend on the phase between the two clocks. The specification bounds them
+in terms of T_round, the round time, bounded at 62.5 ns. The handshake as built is faster. With
+T the ring period and t the core period, each phase change costs the receiving side at most one
+period to its first edge and one more through its synchronizer. The core then captures and
+raises ``ack`` (4t in all) or, when ``req`` falls, lowers ``ack`` at once (3t). The ring side
+takes two samples of ``ack`` before lowering ``req`` (4T), and after ``ack`` falls it loads the
+presented registers and then raises ``req`` (4T). A round therefore takes at most 8T + 7t =
+48.75 ns. The periphery unit bench (``tests/unit/periphery_tb.sv``) checks the RTL bounds of the
+round time, of the count's age and of the two reset cases. Its figures below are for a ring clock
+of 5.0 ns at several phases against the core clock (periods of 4.993, 5.000 and 5.007 ns, phases
+of 1, 250, 333, 625 and 1,100 ps), and in parentheses for one run with 1 ns of ring-period
+jitter. The top-level bench holds the design to
+the bounds of the specification.
+
+.. list-table:: Crossing times
    :header-rows: 1
+   :widths: 22 18 26 34
 
    * - Quantity
      - Bound
-     - Derivation
-     - Measured by
-   * - Round time T_round, ``req`` rise to ``req`` rise
-     - 10 ring cycles + 10 core cycles = 62.5 ns
-     - two core phases of at most 5 core cycles, two ring phases of at most 5 ring cycles
-     - bench run ring
+     - RTL
+     - Measured
+   * - Round time T_round, from one load of the presented registers to the next
+     - 62.5 ns
+     - 8T + 7t = 48.75 ns
+     - 40.0 ns, and up to 45.0 ns where the two clocks' edges coincide (35.4 to 48.9 ns);
+       periphery unit bench
    * - SLOT_LIMIT write to the first step that uses it
      - 2 T_round = 125 ns (100 core cycles)
-     - the write waits at most one round for the next load of the presented registers
-     - bench run ring
+     - T_round + T + 3t = 57.5 ns: at most one round to the next load of the presented
+       registers, then the core's capture
+     - first wider group at the pins 33 core cycles after the write (bound 109, which adds one
+       ring cycle for the write and five edges to the pins); bench run limit
    * - Age of an ERR_COUNT read
      - 2 T_round
-     - the shadow is loaded once per round, at most one round after the core sampled it
-     - bench run ring
+     - 12T + 9t = 71.25 ns: the snapshot is at most 4T + t old when the shadow loads, the
+       shadow is replaced within a round, and the count lags ``mchk_err`` by one core cycle
+     - 56.7 to 66.3 ns (70.9 ns); periphery unit bench. Every top-level bench run reads
+       ERR_COUNT two bound rounds after its last pulse and compares it with the pulses seen.
    * - ERR_INJECT write to the arm bit reading 0
      - 2 T_round
-     - as for SLOT_LIMIT
-     - bench run inject
+     - T_round + 5T + 4t = 78.75 ns
+     - bench runs parity, core_reset and ring_reset poll the arm bit against the bound
    * - Core reset: configured SLOT_LIMIT in force
      - T_round after cycle 0 of the reset (50 core cycles)
-     - the core's ``ack`` is low from the reset on, so the ring side's next round reaches it
-     - bench run core_reset
+     - 4T + 4t = 25 ns after edge P of the core reset
+     - 22.5 ns after edge P (22.5 ns); periphery unit bench. First wider group at the pins 19
+       core cycles after ``rst_n`` rises (bound 58); bench run core_reset
    * - Ring reset: reset values in force in the core
      - 2 T_round after ring cycle 0 of the reset
-     - a round in flight at the reset completes first
-     - bench run ring_reset
+     - 5T + 8t = 35 ns after edge P of the ring reset
+     - 28.8 ns after edge P (29.8 ns); periphery unit bench. First wider group at the pins 21
+       core cycles after ``ring_rst_n`` rises (bound 113); bench run ring_reset
+
+Edge P of a reset is defined in section Clocks and resets.
 
 
 Through bus
@@ -622,8 +751,15 @@ Clocks and resets
 
 There are two clocks, ``clk`` (1.25 ns) and ``ring_clk`` (5.0 ns), asynchronous to each other.
 The only crossings are the configuration handshake (``req``, ``ack`` and their data, through
-``ibq_sync`` two-flop synchronizers) and the reset synchronizers. Each crossing path is bounded
-at 1.25 ns (the sign-off limit ``max_delay_ns``).
+``ibq_sync`` two-flop synchronizers) and the reset synchronizers.
+
+The constraints of both modes (``constraints/ibq_func.sdc``, ``constraints/ibq_shift.sdc``)
+bound these crossings in the same way. Every path from one clock to the other is bounded by
+``set_max_delay`` of 1.25 ns without clock latency, the sign-off limit ``max_delay_ns``, in each
+direction, and its hold check is a false path. Each reset pin gets an input delay of 0 ps on its
+own clock, so that its path to the synchronizer's first flop is timed, the same 1.25 ns
+``set_max_delay`` from the pin, and a false hold path, because the pin may change at any time
+relative to the clock.
 
 Each reset pin (``rst_n``, ``ring_rst_n``) enters an ``ibq_reset_sync`` of its own domain: two
 flops with no asynchronous reset, because no ASAP7 scan flop has one. The synchronized reset is
@@ -634,29 +770,39 @@ at least three ring cycles (15 ns) with both clocks running; this also flushes t
 synchronizers, which have no reset.
 
 **Core reset alone.** It empties the queue: the head returns to chunk 0 (pending), the tail to
-entry 0, both halves and the hold registers to empty, and SC, X1, X2 and OUT to no group. The
-credit counter is preset to 64 and restarts its grant delay, and ``chk_credit`` is low. The
-injector is disarmed, the error count is cleared, the core's SLOT_LIMIT copy is 1 and ``ack``
-is low. It does not touch the ring registers, the ERR_COUNT shadow (which shows the old count until the
-next round brings the cleared one) or the through bus. The macro contents are kept but unused. While ``rst`` is
-high, ``chk_valid`` and ``slot_ready`` are ignored and ``chk_credit``, ``slot_valid`` and
-``mchk_err`` are low. Predecode is reset with the core and holds no credit afterwards. Its reset may be released up to
-``CREDIT_DELAY`` cycles after the block's (interface specification, section Chunk link).
+entry 0, the banks' written and loaded counts to 0, both mark halves to empty, the hold flags
+and the byte halves' error flags to 0, and SC, X1, X2 and OUT to no group. The credit counter is
+preset to 64 and restarts its grant delay, and ``chk_credit`` is low. The injector is disarmed,
+the error count is cleared, the core's SLOT_LIMIT copy is 1, and ``ack`` is low. It does not
+touch the ring registers, the ERR_COUNT shadow (which shows the old count until the next round
+brings the cleared one) or the through bus. The macro contents and the byte halves' data are
+kept but unused. While ``rst`` is high, ``chk_valid`` and ``slot_ready`` are ignored and
+``chk_credit``, ``slot_valid`` and ``mchk_err`` are low. Predecode is reset with the core and
+holds no credit afterwards. Its reset may be released up to ``CREDIT_DELAY`` cycles after the
+block's (interface specification, section Chunk link).
 
-**Ring reset alone.** SLOT_LIMIT returns to 8, ERR_INJECT to 0 and the ERR_COUNT shadow to 0, and
-``req`` goes low. The presented registers keep their value. While ``ring_rst`` is high,
-``ring_in_valid`` is ignored and ``ring_out_valid`` is low. The queue keeps running with its
-SLOT_LIMIT copy until a round brings it 8. An injection that the core has already taken is
-still applied; an armed request that it has not taken is cleared with ERR_INJECT.
+**Ring reset alone.** SLOT_LIMIT returns to 8, ERR_INJECT to 0 and the ERR_COUNT shadow to 0,
+``req`` goes low and the ring side's handshake returns to waiting for ``ack`` low. The presented
+registers keep their value. While ``ring_rst`` is high, ``ring_in_valid`` is ignored and
+``ring_out_valid`` is low. The queue keeps running with its SLOT_LIMIT copy until a round brings
+it 8. An injection that the core has already taken is still applied; an armed request that it
+has not taken is cleared with ERR_INJECT.
 
 **The first accepting cycle after each reset.** Let edge P be the first edge at which the
 synchronizer's first flop samples the pin high. Because the pin is asynchronous, P is the first
 or the second edge after the pin rises. The second flop goes high at P+1, so the synchronized
 reset is low from P+1 on. Cycle 0 is the cycle that begins at P+1: the first cycle in which the
 domain's registers act on their inputs, taking their first functional values at the edge that
-ends it. The figures below follow from that and from the stated delays. They are to be checked
-against the RTL by the bench runs core_reset and ring_reset, which make an access in exactly the
-first cycle given.
+ends it. Every cycle number after a reset in this specification and in the interface
+specification counts from this cycle 0. The figures below follow from that and from the stated
+delays. The bench runs core_reset and ring_reset make an access in exactly the first cycle given,
+and both pass on the RTL. The top-level bench raises a reset pin just after a falling edge, so
+that the next rising edge is P, and the edge that ends cycle 0 is the third rising edge after the
+pin rises.
+
+The periphery unit bench counts its cycles from edge P instead of P+1, so its figures are one
+higher for the same event: its first credit in its cycle 9 is the credit of cycle 8 below, and
+its first chunk and ring message accepted in its cycle 1 are those of cycle 0 and ring cycle 0.
 
 .. list-table:: After a core reset (core cycles from cycle 0)
    :header-rows: 1
@@ -716,40 +862,57 @@ Modes and scan
 
 The block has two timing modes. In ``func`` both ``scan_en`` and ``scan_mode`` are low, ``clk``
 runs at 1.25 ns and ``ring_clk`` at 5.0 ns. In ``shift`` both are high and both clocks run at
-10 ns. Every flop is a scan flop. The clock gates (``ibq_clock_gate``, an ASAP7 ICG) are open
-while ``scan_en`` is high, through their SE input, and ``scan_mode`` holds both reset
-synchronizer outputs inactive.
+10 ns. Every flop is a scan flop: synthesis maps every register to ``DFFHQNx1_ASAP7_75t_L``, and
+scan insertion swaps each for the scan flop ``SDFHx1_ASAP7_75t_L``. The test enable of every
+clock gate is driven by one OR of ``scan_en`` and ``scan_mode``, so the gates are open while
+either is high, and ``scan_mode`` holds both reset synchronizer outputs inactive.
 
 There are 24 chains (``scan_in[i]`` to ``scan_out[i]``), each of at most 400 flops and of one
-clock. Chains 0 to 22 are on ``clk`` and chain 23 is on ``ring_clk``. No chain ends on a
-synchronizer's first stage. The flop count below is a hand estimate before synthesis; scan
-insertion reports the real count and balances the chains.
+clock: 23 on ``clk`` and one on ``ring_clk``. Scan insertion assigns the chains to the scan pins
+and reports which pin carries the ``ring_clk`` chain. No chain ends on a synchronizer's first
+stage. Synthesis (``make synth``, ``flow/synth.tcl``, W = 36) gives 6,649 flops, 6,529 on ``clk``
+and 120 on ``ring_clk``, so the ``clk`` chains hold 283 or 284 flops each. The count does not
+depend on the window; synthesis at 24, 32 and 38 bytes gives the same.
 
-.. list-table:: Flop estimate (hand estimate, before synthesis)
+.. list-table:: Flops at synthesis, W = 36
    :header-rows: 1
 
    * - Unit
      - Flops
-   * - IN register
+   * - IN register (data, marks, descriptor, valid)
      - 340
+   * - Tail pointer and injector
+     - 17
+   * - Bank read control (2 x 15: written and loaded counts, fresh, due and hold flags)
+     - 30
    * - Hold registers (2 x 352)
      - 704
-   * - Byte halves (2 x 32 x 9)
+   * - Byte halves (2 x 288: 256 data bits and 32 error flags)
      - 576
-   * - Mark halves, head, bank and write control
-     - 240
-   * - SC
-     - 230
-   * - X1, X2, OUT
-     - 3,560
+   * - Mark halves (2 x 117)
+     - 234
+   * - Head (mask and parity) and tail parity
+     - 34
+   * - SC, with the free count
+     - 228
+   * - X1 (8 x 215: a 22-byte span with its error flags, shift, length, branch flag and tag,
+       valid)
+     - 1,720
+   * - X2 (8 x 135)
+     - 1,080
+   * - OUT, with the group error of X1 and X2 and ``mchk_err``
+     - 1,084
    * - Through-bus stations (2 x 193)
      - 386
-   * - Credits, configuration core side, synchronizers
-     - 90
+   * - Credits (12), configuration core side (82, of which 32 in synchronizers), reset
+       synchronizer (2)
+     - 96
    * - Core clock total
-     - about 6,130, so 23 chains of about 270
-   * - Ring clock (ring node, its synchronizers)
-     - about 120, one chain
+     - 6,529, in 23 chains
+   * - Ring clock: ring node (118, of which 36 in synchronizers) and reset synchronizer (2)
+     - 120, in one chain
+   * - Total
+     - 6,649
 
 
 Sizing: WINDOW_BYTES
@@ -798,12 +961,123 @@ the 100 to 634 two-seam steps per run at windows of 33 to 40 bytes (``--table --
 with seeds 2, 3 and 4 (``--table --seed N``) moved the figures by at most 0.022. Windows of 24
 to 38 bytes meet their bound with a margin of at least 0.24 in every run. 39 bytes passes by
 0.066 to 0.078 only, and 40 bytes misses its bound in every run. These are model
-figures; the bench measures the RTL and the netlist on the same workload as ``FIGURE ipc``.
+figures, and the model has no one-edge-late load (section Bank reads). The bench measures the
+RTL and the netlist on the same workload as ``FIGURE ipc``.
 
-The window is chosen once, after the first synthesis, as the one whose cell count comes nearest
-50,000 among the windows of 24 to 38 bytes, and then fixed. The locked throughput goal is
-rewritten for the chosen window at that point. The compaction offsets are 6-bit ring positions,
-so windows above 32 bytes need no other change.
+The window is chosen once, after trial synthesis, as the one whose cell count comes nearest
+50,000 among the windows of 24 to 38 bytes, and then fixed. The compaction offsets are 6-bit
+ring positions, so windows above 32 bytes need no other change.
+
+**The choice: W = 36.** ``WINDOW_BYTES`` is 36 (``IBQ_WINDOW_BYTES`` in ``rtl/ibq_pkg.sv``).
+Trial synthesis used ``flow/synth.tcl`` (Yosys 0.69, flat, ASAP7 at SS with LVT, RVT and SLVT
+cells) with ``make synth WINDOW_BYTES=W``. The counts below include the 18 macros. The first
+runs used the first complete RTL, with an earlier version of the script, at 24, 32 and 40 bytes,
+and then the final read side at 36 and 38 bytes, one change before the committed RTL (the SC
+registers' enable without its reset term). The last column is the committed RTL and script, as
+recorded with areas and run times in the run record "Trial synthesis and the choice of window".
+
+.. list-table:: Cells at synthesis by window
+   :header-rows: 1
+
+   * - W
+     - Bound
+     - Cycle model
+     - First complete RTL
+     - Final read side, trial
+     - Committed RTL
+   * - 24
+     - 5.00
+     - 5.556
+     - 44,934
+     - -
+     - 44,495
+   * - 32
+     - 6.50
+     - 7.377
+     - 46,899
+     - -
+     - 46,410
+   * - 36
+     - 7.25
+     - 7.814
+     - -
+     - 48,272
+     - 47,878
+   * - 38
+     - 7.625
+     - 7.881
+     - -
+     - 48,194
+     - 47,663
+   * - 40
+     - 8.00
+     - 7.894
+     - 48,271
+     - -
+     - -
+
+In the trial runs and on the committed RTL alike, 36 bytes gives the count nearest 50,000 among
+the windows synthesized in the range of 24 to 38 bytes. Its bound is 7.25 instructions per cycle.
+The cycle model gives 7.814,
+the read-side unit bench 7.801 for the read side alone, and the bench's workload run on the RTL
+measured ``FIGURE ipc`` 7.795 (sign-off run with ``--only lock,design,bench``). The bench fails
+itself below the bound of its window. The locked throughput goal in the sign-off limits is 6.5,
+the bound at 32 bytes, which is looser than the bound of the chosen window, so a goal of 7.25 is
+to be added to the sign-off configuration.
+
+
+Verification
+============
+
+The top-level bench ``ibq_tb`` (Verilator) drives the ports through its own predecode, decode,
+ring and branch-unit agents and compares every transferred slot with its reference of the rules
+of section Window ring and head loop. In every run it also checks the credits, the thermometer
+code and size of each group, the slot limit, held outputs under a stall, ``mchk_err`` against
+the transfers, the through bus at two cycles, ERR_COUNT against the pulses seen, and the ports
+during each reset. It has eleven runs, selected by ``+test=NAME``; sign-off runs all of them.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it drives
+   * - workload
+     - The sustained workload (3,000 full chunks of 2- to 6-byte instructions, ``slot_ready``
+       high); prints ``FIGURE ipc`` and fails below the bound of its window.
+   * - latency
+     - Single chunks into an empty queue; prints ``FIGURE chunk_latency`` and fails above 9.
+   * - through
+     - The through bus at loads from 5% to 100%; prints ``FIGURE through_cycles`` and fails
+       unless every beat takes exactly 2 cycles.
+   * - stall
+     - Random ``slot_ready``, one-cycle stalls at every phase, two- and three-cycle stalls, and
+       a long stall that fills the queue and uses every credit.
+   * - branch
+     - Predicted-taken branches with partial chunks and targets past byte 0, branches not
+       taken, and two-seam steps.
+   * - dry
+     - The queue running dry in mid-instruction and refilled, and many wraps of the 64 entries
+       with gaps and stalls.
+   * - parity
+     - Injections through ERR_INJECT into data, marks, parity bits, descriptors and unused bits,
+       one request at a time.
+   * - malformed
+     - Ends without starts, instructions longer than 15 bytes, windows without an end mark,
+       chunks with no valid byte, and random marks and descriptors.
+   * - core_reset
+     - Three core resets in mid-traffic, with ``slot_ready`` high, low with a full output, and
+       random, and predecode released with the block or as late as allowed.
+   * - ring_reset
+     - A ring reset in mid-traffic, with a message sent during it and a request in ring cycle 0.
+   * - limit
+     - SLOT_LIMIT 1 to 8, a write while the queue streams, and values that must be ignored.
+
+Unit benches cover the parts in more detail: ``tests/unit/read_side_tb.sv`` (the read side
+against a step model of the rules, at any window), ``tests/unit/compact_tb.sv`` (the compaction
+stages) and ``tests/unit/periphery_tb.sv`` (credits, stations, write side, memory wrapper, ring
+node and the configuration crossing). The cycle model's self-test checks the worked examples
+(section Window ring and head loop), with the grouping that it gives.
 
 
 Floorplan
@@ -911,15 +1185,26 @@ and repeater spacing are set in the bus plan before RTL freeze.
 Clocking
 ========
 
-Each clock has one tree from its west-edge pin. The ``clk`` tree reaches about 6,130 flops and
-the 18 macros. The macros' clock pins hang on the register tree, not on a tree of their own, so
-the bank read data and the half registers see the same insertion delay. Clock wires are
-estimated on M5. The ``ring_clk`` tree reaches about 120 flops near the west edge.
+Each clock has one tree from its west-edge pin. The ``clk`` tree reaches 6,529 flops, 18 clock
+gates and the 18 macros. The macros' clock pins hang on the register tree, not on a tree of
+their own, so the bank read data and the half registers see the same insertion delay. Clock
+wires are estimated on M5. The ``ring_clk`` tree reaches 120 flops and 5 clock gates near the
+west edge.
 
-Clock gates are inferred by synthesis from the register enables into ``ibq_clock_gate``, an
-ASAP7 integrated clock gate with ``scan_en`` on its SE input. The main gated groups are the
-stalled read side, the byte halves and hold registers by bank, the compaction stages, the
-input register (by ``chk_valid``) and each station's data register (by its valid). Every gate's
-enable includes its domain's synchronous reset. Port budgets count from the mean clock arrival at
-the registers, so the tree's skew at the port registers is part of each budget and is checked at
-sign-off.
+Clock gates are inferred by synthesis (the Yosys ``clockgate`` pass) from the register enables
+into ``ibq_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_L``. The RTL writes plain
+enabled registers. Synthesis folds each register's synchronous reset into its enable before the
+pass, so every gated enable includes the domain's reset, and gates only enables that load 4 flops
+or more; a smaller group keeps a multiplexer in front of each flop. The test enable of every gate
+is one OR of ``scan_en`` and ``scan_mode``. At W = 36 there are 23 gates. The largest drives the
+3,883 flops of X1, X2 and OUT, whose enable is ``slot_ready``, or no valid slot at OUT, or the
+reset. The others serve the two hold registers (352 flops each), the input register (339, by
+``chk_valid``), the byte halves' data (256 each), each station's data register (192, by the
+valid that it captures), the SC slot fields (152), the mark halves (116 each) and small groups in
+the credit counter, the tail, the injector and the configuration logic. Of the flops with a reset
+value and an enable, such as the head mask, the SC valid, pass-mask and error registers and the
+byte halves' error flags, synthesis gates none: they keep a multiplexer, and with the flops that
+load at every edge they make up 249 ungated flops on ``clk`` and 43 on ``ring_clk``.
+
+Port budgets count from the mean clock arrival at the registers, so the tree's skew at the port
+registers is part of each budget and is checked at sign-off.

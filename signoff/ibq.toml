@@ -36,3 +36,9 @@ reason = "outside reset pins, each into a two-flop reset synchronizer of its own
 
 [power]
 workload = "test=workload"
+
+# Throughput bound of the chosen 36-byte window, 5 + 0.1875 x (36 - 24); the
+# locked goal gives the 32-byte window's 6.5.
+[[goal]]
+figure = "bench_ipc"
+min = 7.25
