@@ -22,6 +22,8 @@ package ibq_ref_pkg;
     int start_position;
     bit poison_must;
     bit group_error;
+    int head;       // head of the step that forms it
+    bit forced;     // the malformed slot of rule 3
   } slot_t;
 
   // The model steps one slot at a time. Grouping the same slots into steps of
@@ -40,6 +42,7 @@ package ibq_ref_pkg;
     bit head_at_first;
     int freed;
     int error_only_groups;
+    int error_only_at[$];
     int previous_end;
     bit group_start;
 
@@ -156,6 +159,23 @@ package ibq_ref_pkg;
       return 0;
     endfunction
 
+    // Valid end marks in the window of a step from head, counting held chunks only
+    function int window_ends(int head);
+      int count;
+      int window_end;
+      count = 0;
+      window_end = head + window_bytes;
+      if (window_end > 32 * (head / 32 + 2))
+        window_end = 32 * (head / 32 + 2);
+      for (int position = head; position < window_end; position++) begin
+        if (!held_chunk(position / 32))
+          break;
+        if (end_at(position))
+          count++;
+      end
+      return count;
+    endfunction
+
     function void next_chunk();
       head_chunk++;
       head_at_first = 1;
@@ -181,8 +201,11 @@ package ibq_ref_pkg;
 
         // Rule 1: nothing valid left in the head chunk
         if (chunks[head_chunk].first > chunks[head_chunk].last || head_offset > chunks[head_chunk].last) begin
-          if (descriptor_error[head_chunk])
+          // An error-only group, after the slots formed so far
+          if (descriptor_error[head_chunk]) begin
             error_only_groups++;
+            error_only_at.push_back(slots.size());
+          end
           next_chunk();
           previous_end = -2;
           group_start = 1;
@@ -215,6 +238,8 @@ package ibq_ref_pkg;
         slot.brvalid = 0;
         slot.brtag = '0;
         slot.poison_must = 0;
+        slot.head = head;
+        slot.forced = end_position < 0;
 
         if (end_position >= 0) begin
           // Rule 2: one instruction up to the next end mark

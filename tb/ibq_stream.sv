@@ -11,10 +11,19 @@ package ibq_stream_pkg;
     int fill;
     bit open;
 
+    // Chunks that end at byte 31 carry a random branch tag, and this share of them a
+    // predicted-taken branch at that byte
+    int full_brvalid_percent;
+
+    // Share of one-byte instructions in random streams
+    int one_byte_percent;
+
     function new();
       fill = 0;
       open = 0;
       current = '0;
+      full_brvalid_percent = 0;
+      one_byte_percent = 0;
     endfunction
 
     function logic [31:0] random_mask(int percent);
@@ -59,7 +68,7 @@ package ibq_stream_pkg;
         open_chunk(0);
       for (int k = 0; k < length; k++) begin
         if (fill == 32) begin
-          close_chunk(31, 0, '0);
+          close_full();
           open_chunk(0);
         end
         if (k == 0)
@@ -70,10 +79,40 @@ package ibq_stream_pkg;
       end
     endfunction
 
+    function void close_full();
+      close_chunk(31, 1'($urandom_range(99) < full_brvalid_percent), 8'($urandom));
+    endfunction
+
     // Close a full chunk so that it can be sent
     function void flush();
       if (open && fill == 32)
-        close_chunk(31, 0, '0);
+        close_full();
+    endfunction
+
+    // Valid bytes with no mark between two instructions, continuing into a new full chunk at the seam
+    function void gap(int length);
+      if (!open)
+        open_chunk(0);
+      for (int k = 0; k < length; k++) begin
+        if (fill == 32) begin
+          close_full();
+          open_chunk(0);
+        end
+        fill++;
+      end
+    endfunction
+
+    // Instructions of min_length..max_length bytes over the next `bytes` bytes; the last one is cut
+    // to end there
+    function void fill_bytes(int bytes, int min_length, int max_length);
+      int length;
+      while (bytes > 0) begin
+        length = $urandom_range(max_length, min_length);
+        if (length > bytes)
+          length = bytes;
+        instruction(length);
+        bytes -= length;
+      end
     endfunction
 
     // The chunk ends at a predicted-taken branch after its last instruction
@@ -92,7 +131,7 @@ package ibq_stream_pkg;
         if (remaining <= max_length)
           length = remaining;
         else begin
-          length = $urandom_range(max_length, min_length);
+          length = $urandom_range(99) < one_byte_percent ? 1 : $urandom_range(max_length, min_length);
           if (remaining - length < min_length)
             length = remaining - min_length;
         end

@@ -37,6 +37,9 @@ module ibq_tb;
   localparam int MAX_ERRORS = 20;
   localparam int WORKLOAD_CHUNKS = 3000;
 
+  // A chunk sent this many cycles before a step is held by it when the queue streams
+  localparam int HELD_MARGIN = 12;
+
   // Clocks and resets
   real period_ns = 1.25;
   logic clk = 1'b0;
@@ -190,6 +193,7 @@ module ibq_tb;
 
   // Predecode
   chunk_t send_queue[$];
+  longint chunk_sent_cycle[$];
   int credits = 0;
   longint credits_received = 0;
   longint chunks_sent = 0;
@@ -224,6 +228,24 @@ module ibq_tb;
   logic [63:0] previous_brtag = '0;
   int slots_during_ring_reset = 0;
 
+  // Exact group sizes and no empty cycle between groups, for full chunks streaming from a full
+  // queue with ready high
+  bit full_groups_on = 0;
+  int ready_high_edges = 0;
+  bit next_group_due = 0;
+  int full_groups_checked = 0;
+  int next_groups_checked = 0;
+  int group_heads[$];
+
+  // Attribution coverage: slots poisoned by their own bytes per group slot, slot 0 poisoned by
+  // the group rule alone, and where a planned error was expected to land
+  int own_poison [8];
+  int group_poison = 0;
+  int planned_slot = -1;
+  int planned_group_slot = -1;
+  int planned_seen = 0;
+  int planned_in_place = 0;
+
   // Time for a new SLOT_LIMIT to reach the pins: the first group above a size
   longint wide_from_cycle = -1;
   longint wide_cycle = -1;
@@ -237,6 +259,8 @@ module ibq_tb;
   initial begin
     for (int i = 0; i <= 8; i++)
       group_count[i] = 0;
+    for (int i = 0; i < 8; i++)
+      own_poison[i] = 0;
   end
 
   // Reporting
@@ -283,6 +307,32 @@ module ibq_tb;
     return n;
   endfunction
 
+  // Every chunk of the window of a step from head was sent HELD_MARGIN cycles before the step
+  function automatic bit window_held(int head, longint step_cycle);
+    int last_chunk;
+    last_chunk = (head + WINDOW - 1) / 32;
+    if (last_chunk > head / 32 + 1)
+      last_chunk = head / 32 + 1;
+    if (last_chunk >= chunk_sent_cycle.size())
+      return 0;
+    return chunk_sent_cycle[last_chunk] + HELD_MARGIN <= step_cycle;
+  endfunction
+
+  // A step that passes two seams needs two new chunks, which the banks deliver one edge apart, so
+  // the two steps after it can find a half not ready. True when none of the three steps before a
+  // step from head passed two seams.
+  function automatic bit seams_settled(int head);
+    int heads[$];
+    heads = group_heads;
+    heads.push_back(head);
+    if (heads.size() < 4)
+      return 0;
+    for (int i = heads.size() - 3; i < heads.size(); i++)
+      if (heads[i] / 32 - heads[i - 1] / 32 >= 2)
+        return 0;
+    return 1;
+  endfunction
+
   // Compare one transferred group with the reference stream
   function automatic void check_group();
     int n;
@@ -292,6 +342,7 @@ module ibq_tb;
     bit allowed;
     slot_t expected [8];
     int len;
+    int bound;
 
     n = slot_count(slot_valid);
     if (n > limit_allowed)
@@ -328,6 +379,37 @@ module ibq_tb;
         fail($sformatf("stream slot %0d: brtag %h, expected %h", received + i, slot_brtag[8 * i +: 8], expected[i].brtag));
     end
 
+    // Group size. A malformed slot of rule 3 forms a group alone. Otherwise the group holds at
+    // most min(8, SLOT_LIMIT, end marks in the window of its head), and exactly that many when
+    // every chunk of the window was held at the step, which was four cycles ago when ready has
+    // been high since.
+    if (expected[0].forced) begin
+      if (n != 1)
+        fail($sformatf("stream slot %0d: a malformed slot of rule 3 in a group of %0d slots", received, n));
+    end else begin
+      bound = model.window_ends(expected[0].head);
+      if (bound > 8)
+        bound = 8;
+      if (bound > limit_allowed)
+        bound = limit_allowed;
+      if (n > bound)
+        fail($sformatf("stream slot %0d: group of %0d slots, above the %0d that the window from ring byte %0d allows",
+                       received, n, bound, expected[0].head));
+      else if (full_groups_on && ready_high_edges >= 4 && window_held(expected[0].head, cycle - 4) &&
+               seams_settled(expected[0].head)) begin
+        full_groups_checked++;
+        if (n != bound)
+          fail($sformatf("stream slot %0d: group of %0d slots from a held window, expected %0d (head at chunk byte %0d, limit %0d)",
+                         received, n, bound, expected[0].head % 32, limit_allowed));
+      end
+    end
+    for (int i = 1; i < n; i++)
+      if (expected[i].forced)
+        fail($sformatf("stream slot %0d: a malformed slot of rule 3 as group slot %0d", received + i, i));
+    group_heads.push_back(expected[0].head);
+    if (group_heads.size() > 3)
+      void'(group_heads.pop_front());
+
     // Poison: errors in a slot's bytes poison it; an error passed over that
     // lies in no slot poisons slot 0
     others = 0;
@@ -347,6 +429,19 @@ module ibq_tb;
                      received, expected[0].len, expected[0].poison_must, group_error));
     if (!allowed && slot_poison[0] !== 1'b0)
       fail($sformatf("stream slot %0d (group slot 0, len %0d): slot_poison high with no error", received, expected[0].len));
+
+    // Attribution coverage
+    for (int i = 0; i < n; i++)
+      if (expected[i].poison_must)
+        own_poison[i]++;
+    if (required && !expected[0].poison_must)
+      group_poison++;
+    if (planned_slot >= received && planned_slot < received + n) begin
+      planned_seen++;
+      if (planned_slot - received == planned_group_slot)
+        planned_in_place++;
+      planned_slot = -1;
+    end
 
     received += n;
     slots_total += longint'(n);
@@ -378,8 +473,16 @@ module ibq_tb;
       error_only_seen++;
       if (error_only_seen > model.error_only_groups)
         fail($sformatf("mchk_err pulse without a poisoned transfer (%0d error-only groups expected)", model.error_only_groups));
+      else if (model.error_only_at[error_only_seen - 1] != received)
+        fail($sformatf("mchk_err pulse of an error-only group after %0d stream slots, expected after %0d",
+                       received, model.error_only_at[error_only_seen - 1]));
     end
     mchk_expected = 0;
+
+    // No empty cycle after a transfer while the next window is held and ready stays high
+    if (next_group_due && slot_valid == '0)
+      fail($sformatf("no group in the cycle after a transfer, with stream slot %0d's window held", received));
+    next_group_due = 0;
 
     // Latency from the chunk's cycle at the north pins
     if (latency_armed && latency_start >= 0 && latency_measured < 0 && slot_valid != 0)
@@ -393,7 +496,13 @@ module ibq_tb;
       mchk_expected = slot_poison != 0;
       if (ring_rst_n === 1'b0)
         slots_during_ring_reset += n;
+      // The next group's step was three cycles ago
+      if (full_groups_on && ready_high_edges >= 3 && received < model.slots.size())
+        next_group_due = window_held(model.slots[received].head, cycle - 3) && seams_settled(model.slots[received].head);
+      if (next_group_due)
+        next_groups_checked++;
     end
+    ready_high_edges = slot_ready === 1'b1 ? ready_high_edges + 1 : 0;
 
     held_previous = slot_valid != 0 && slot_ready !== 1'b1;
     previous_valid = slot_valid;
@@ -407,6 +516,10 @@ module ibq_tb;
   // A new stream after a core reset
   function automatic void restart_stream();
     model = new(WINDOW);
+    chunk_sent_cycle.delete();
+    group_heads.delete();
+    next_group_due = 0;
+    planned_slot = -1;
     received = 0;
     mchk_expected = 0;
     mchk_pulses = 0;
@@ -446,6 +559,7 @@ module ibq_tb;
       credits--;
       chunks_sent++;
       model.add_chunk(chunk, inject_next, inject_macro, inject_bit);
+      chunk_sent_cycle.push_back(cycle);
       inject_next = 0;
     end else begin
       // Idle cycles carry random contents, which the block must ignore
@@ -806,6 +920,39 @@ module ibq_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // Every first byte of a branch target against every last byte of the next taken branch: a
+  // chunk from `first` to byte 31 whose instructions run on into a chunk that ends at a taken
+  // branch at `last`. Full chunks carry random tags, and a quarter of them a taken branch at
+  // byte 31.
+  task automatic branch_sweep(int min_length, int max_length, bit random_limits);
+    int pairs[$];
+    int first;
+    int last;
+    for (int i = 0; i < 32 * 32; i++)
+      pairs.push_back(i);
+    pairs.shuffle();
+    stream.full_brvalid_percent = 25;
+    foreach (pairs[i]) begin
+      if (random_limits && i % 128 == 0) begin
+        queue_built();
+        set_limit($urandom_range(8, 1));
+        ready_mode = READY_RANDOM;
+        ready_percent = $urandom_range(100, 50);
+      end
+      first = pairs[i] / 32;
+      last = pairs[i] % 32;
+      stream.open_chunk(first);
+      stream.fill_bytes(32 - first + last + 1, min_length, max_length);
+      stream.branch(8'($urandom));
+      if (i % 16 == 15)
+        queue_built();
+    end
+    queue_built();
+    wait_slots(20000);
+    stream.full_brvalid_percent = 0;
+    ready_mode = READY_HIGH;
+  endtask
+
   task automatic run_branch();
     int first;
     // Predicted-taken branches: partial chunks, targets with first > 0
@@ -857,6 +1004,13 @@ module ibq_tb;
       wait_slots(2000);
       wait_cycles(variant * 3);
     end
+    drain();
+
+    // With 4 to 8 bytes per instruction every end mark of a window is taken at SLOT_LIMIT 8,
+    // so the branch's end is taken from the half of either chunk
+    branch_sweep(4, 8, 0);
+    branch_sweep(1, 6, 1);
+    set_limit(8);
     drain();
   endtask
 
@@ -961,6 +1115,396 @@ module ibq_tb;
     check_err_count();
   endtask
 
+  // Attribution sweeps. Each target plans one flipped bit in the next chunk written. A fresh
+  // target waits until every earlier slot has left, so that its chunk starts a group at its first
+  // byte and the planned slot is known. A busy target lands behind a backlog that the head is
+  // still working through.
+
+  typedef enum {TARGET_SLOT, TARGET_PASSED, TARGET_BYTE, TARGET_DESCRIPTOR, TARGET_ANY} target_kind_t;
+
+  typedef struct {
+    target_kind_t kind;
+    int bank;
+    int slot;
+    int offset;
+    int span;
+    int byte_index;
+    int bit_index;
+  } target_t;
+
+  int recent_limits [3] = '{8, 8, 8};
+  int targets_run = 0;
+  bit byte_in_slot [2][32];
+  bit byte_passed [2][32];
+
+  // Lane bits that leave the marks alone: data and parity
+  function automatic int data_lane_bit();
+    int choice;
+    choice = $urandom_range(8);
+    return choice == 8 ? LANE_PARITY_BIT : choice;
+  endfunction
+
+  // Split total into count lengths of 1 to cap bytes
+  function automatic void split_lengths(int total, int count, int cap, ref int parts[$]);
+    int index;
+    parts.delete();
+    for (int i = 0; i < count; i++)
+      parts.push_back(1);
+    total -= count;
+    while (total > 0) begin
+      index = $urandom_range(count - 1);
+      if (parts[index] < cap) begin
+        parts[index]++;
+        total--;
+      end
+    end
+  endfunction
+
+  // Open a chunk at a random first byte up to position, with instructions up to it
+  function automatic void open_before(int position);
+    stream.open_chunk($urandom_range(position));
+    stream.fill_bytes(position - stream.fill, 1, 8);
+  endfunction
+
+  // Close the open chunk at a taken branch after one or more instructions, or complete it and up
+  // to one more chunk with instructions across the seam. Either way the chunk ends with an end
+  // mark, so that the next chunk starts a group.
+  function automatic void finish_stream();
+    int length;
+    if (stream.open && stream.fill < 32 && $urandom_range(2) == 0) begin
+      do begin
+        length = $urandom_range(8, 1);
+        if (stream.fill + length > 32)
+          length = 32 - stream.fill;
+        stream.instruction(length);
+      end while (stream.fill < 32 && $urandom_range(3) != 0);
+      stream.branch(8'($urandom));
+      if ($urandom_range(1) == 0) begin
+        stream.open_chunk($urandom_range(31));
+        stream.random_stream(1, 1, 8);
+      end
+    end else
+      stream.random_stream($urandom_range(2, 1), 1, 8);
+  endfunction
+
+  // Slot `slot` of the chunk's first group, starting at a ring position p with p % 8 + offset == span,
+  // has an error at byte `offset`
+  function automatic void build_slot_target(target_t target, output int macro, output int bit_index);
+    int starts[$];
+    int parts[$];
+    int start;
+    int length;
+    int longest;
+    int low;
+    int error_byte;
+    for (int x = target.slot; x <= 31 - target.offset; x++)
+      if (x % 8 == target.span - target.offset)
+        starts.push_back(x);
+    start = starts[$urandom_range(starts.size() - 1)];
+    longest = 32 - start < 15 ? 32 - start : 15;
+    length = $urandom_range(longest, target.offset + 1);
+    low = start - 15 * target.slot < 0 ? 0 : start - 15 * target.slot;
+    stream.open_chunk(target.slot == 0 ? start : $urandom_range(start - target.slot, low));
+    split_lengths(start - stream.fill, target.slot, 15, parts);
+    foreach (parts[i])
+      stream.instruction(parts[i]);
+    stream.instruction(length);
+    finish_stream();
+    error_byte = start + target.offset;
+    byte_in_slot[target.bank][error_byte] = 1;
+    macro = error_byte / 4;
+    bit_index = LANE_BITS * (error_byte % 4) + data_lane_bit();
+  endfunction
+
+  // A valid byte that the head passes over outside every slot: in a gap between instructions,
+  // at a start mark that the flip removes, or inside an instruction longer than 15 bytes
+  function automatic void build_passed_target(target_t target, output int macro, output int bit_index);
+    int error_byte;
+    int gap_start;
+    int gap_end;
+    int length;
+    int start;
+    int lane_bit;
+    error_byte = target.byte_index;
+    // A gap ends before byte 31, so that an instruction ends the chunk
+    case (error_byte == 31 ? $urandom_range(2, 1) : $urandom_range(2))
+      0: begin
+        gap_start = $urandom_range(error_byte, error_byte < 3 ? 0 : error_byte - 3);
+        gap_end = $urandom_range(gap_start > 27 ? 30 : gap_start + 3, error_byte);
+        open_before(gap_start);
+        stream.gap(gap_end - gap_start + 1);
+        lane_bit = data_lane_bit();
+      end
+      1: begin
+        open_before(error_byte);
+        stream.instruction($urandom_range(8, 1));
+        lane_bit = LANE_START_BIT;
+      end
+      default: begin
+        length = $urandom_range(20, 16);
+        start = $urandom_range(error_byte, error_byte - length + 1 < 0 ? 0 : error_byte - length + 1);
+        open_before(start);
+        stream.instruction(length);
+        lane_bit = data_lane_bit();
+      end
+    endcase
+    finish_stream();
+    byte_passed[target.bank][error_byte] = 1;
+    macro = error_byte / 4;
+    bit_index = LANE_BITS * (error_byte % 4) + lane_bit;
+  endfunction
+
+  // An error inside an instruction at a given byte, in any slot
+  function automatic void build_byte_target(target_t target, output int macro, output int bit_index);
+    int length;
+    int start;
+    length = $urandom_range(8, 1);
+    start = $urandom_range(target.byte_index, target.byte_index - length + 1 < 0 ? 0 : target.byte_index - length + 1);
+    open_before(start);
+    stream.instruction(length);
+    finish_stream();
+    byte_in_slot[target.bank][target.byte_index] = 1;
+    macro = target.byte_index / 4;
+    bit_index = LANE_BITS * (target.byte_index % 4) + data_lane_bit();
+  endfunction
+
+  // A chunk with no valid byte, a chunk that ends at a taken branch, or full chunks
+  function automatic void build_descriptor_target(target_t target, output int macro, output int bit_index);
+    int first;
+    case ($urandom_range(4))
+      0, 1: begin
+        first = $urandom_range(31, 1);
+        stream.raw_chunk($urandom, $urandom, first, $urandom_range(first - 1), 1'($urandom), 8'($urandom));
+        stream.random_stream($urandom_range(2, 1), 1, 8);
+      end
+      1: begin
+        open_before($urandom_range(31));
+        stream.fill_bytes($urandom_range(32 - stream.fill, 1), 1, 8);
+        if (stream.fill < 32)
+          stream.branch(8'($urandom));
+        finish_stream();
+      end
+      default: begin
+        stream.open_chunk($urandom_range(1) == 0 ? 0 : $urandom_range(31));
+        stream.random_stream($urandom_range(2, 1), 1, 8);
+      end
+    endcase
+    macro = DESC_MACRO;
+    bit_index = target.bit_index;
+  endfunction
+
+  // Any bit of any macro, the unused ones too, in a chunk that may continue an instruction from
+  // the backlog, with gaps, long instructions and taken branches
+  function automatic void build_any_target(output int macro, output int bit_index);
+    int length;
+    if (!stream.open)
+      stream.open_chunk($urandom_range(3) == 0 ? $urandom_range(31) : 0);
+    while (stream.fill < 32 && $urandom_range(15) != 0) begin
+      if ($urandom_range(9) == 0)
+        stream.gap(1);
+      else begin
+        length = $urandom_range(9) == 0 ? $urandom_range(20, 9) : $urandom_range(6, 1);
+        stream.instruction(stream.fill + length > 32 ? 32 - stream.fill : length);
+      end
+    end
+    if (stream.fill < 32)
+      stream.branch(8'($urandom));
+    finish_stream();
+    macro = $urandom_range(8);
+    bit_index = $urandom_range(45);
+  endfunction
+
+  task automatic wait_all_sent();
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("time-out: %0d chunks unsent, predecode holds %0d credits", send_queue.size(), credits));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Every slot and error-only group of the chunks sent so far has left
+  task automatic wait_delivered();
+    int waited;
+    waited = 0;
+    while (!(send_queue.size() == 0 && received == model.slots.size() && error_only_seen == model.error_only_groups)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("time-out: %0d of %0d expected slots received, %0d of %0d error-only groups seen",
+                       received, model.slots.size(), error_only_seen, model.error_only_groups));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic run_target(target_t target, bit fresh);
+    int macro;
+    int bit_index;
+    int limit;
+    int planned;
+    logic [15:0] value;
+
+    wait_all_sent();
+    targets_run++;
+
+    // A backlog that decode takes slowly while the request crosses, so that the flipped chunk
+    // meets groups still in flight
+    if (!fresh) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = $urandom_range(30, 10);
+      stream.fill_bytes(32 * $urandom_range(12, 2) + (target.kind == TARGET_ANY ? $urandom_range(31) : 0), 1, 8);
+      stream.flush();
+      queue_built();
+      wait_all_sent();
+    end else begin
+      ready_mode = READY_RANDOM;
+      ready_percent = $urandom_range(100, 50);
+    end
+
+    // The flipped chunk goes to the bank of the target
+    if (!stream.open && model.chunks.size() % 2 != target.bank) begin
+      stream.open_chunk($urandom_range(31));
+      stream.random_stream(1, 1, 8);
+      queue_built();
+      wait_all_sent();
+    end
+
+    case (target.kind)
+      TARGET_SLOT: build_slot_target(target, macro, bit_index);
+      TARGET_PASSED: build_passed_target(target, macro, bit_index);
+      TARGET_BYTE: build_byte_target(target, macro, bit_index);
+      TARGET_DESCRIPTOR: build_descriptor_target(target, macro, bit_index);
+      default: build_any_target(macro, bit_index);
+    endcase
+
+    // A new slot limit reaches the core in the same handshake round as the request. Groups of the
+    // last two limits may still be in flight.
+    limit = target.kind == TARGET_SLOT ? $urandom_range(8, target.slot + 1) : $urandom_range(8, 1);
+    recent_limits[2] = recent_limits[1];
+    recent_limits[1] = recent_limits[0];
+    recent_limits[0] = limit;
+    limit_allowed = 0;
+    foreach (recent_limits[i])
+      if (recent_limits[i] > limit_allowed)
+        limit_allowed = recent_limits[i];
+    if (ring.slot_limit != 4'(limit))
+      ring.write_register(REG_SLOT_LIMIT, 16'(limit), value);
+    arm_injection(macro, bit_index, 0);
+
+    // The injector takes the request a few core cycles after the arm bit clears
+    wait_cycles(4);
+    if (fresh) begin
+      wait_delivered();
+      if (target.kind == TARGET_SLOT) begin
+        planned_slot = model.slots.size() + target.slot;
+        planned_group_slot = target.slot;
+      end
+    end else
+      ready_percent = $urandom_range(80, 40);
+    queue_built();
+  endtask
+
+  // For each offset 0..14 a span byte that it reaches, then any offset for the other span bytes
+  function automatic void plan_offsets(ref int offsets[22]);
+    bit covered [15];
+    int candidates[$];
+    int spans[$];
+    bit complete;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      for (int j = 0; j < 15; j++)
+        covered[j] = 0;
+      spans.delete();
+      for (int span = 0; span < 22; span++)
+        spans.push_back(span);
+      spans.shuffle();
+      foreach (spans[i]) begin
+        candidates.delete();
+        for (int j = (spans[i] > 7 ? spans[i] - 7 : 0); j <= (spans[i] < 14 ? spans[i] : 14); j++)
+          if (!covered[j])
+            candidates.push_back(j);
+        if (candidates.size() == 0)
+          offsets[spans[i]] = $urandom_range(spans[i] < 14 ? spans[i] : 14, spans[i] > 7 ? spans[i] - 7 : 0);
+        else
+          offsets[spans[i]] = candidates[$urandom_range(candidates.size() - 1)];
+        covered[offsets[spans[i]]] = 1;
+      end
+      complete = 1;
+      for (int j = 0; j < 15; j++)
+        complete &= covered[j];
+      if (complete)
+        return;
+    end
+  endfunction
+
+  task automatic run_attribution();
+    target_t targets [$];
+    int offsets [22];
+    int in_slot_bytes;
+    int passed_bytes;
+
+    // Every slot of a group, every byte of the 22-byte span that holds its bytes, and every
+    // byte offset of the slot, from either half
+    for (int bank = 0; bank < 2; bank++)
+      for (int slot = 0; slot < 8; slot++) begin
+        plan_offsets(offsets);
+        for (int span = 0; span < 22; span++)
+          targets.push_back('{TARGET_SLOT, bank, slot, offsets[span], span, 0, 0});
+      end
+
+    // Every byte of either half passed over outside every slot
+    for (int bank = 0; bank < 2; bank++)
+      for (int byte_index = 0; byte_index < 32; byte_index++)
+        targets.push_back('{TARGET_PASSED, bank, 0, 0, 0, byte_index, 0});
+    targets.shuffle();
+    foreach (targets[i])
+      run_target(targets[i], 1);
+
+    // Bytes of either half that no slot error has covered yet
+    for (int bank = 0; bank < 2; bank++)
+      for (int byte_index = 0; byte_index < 32; byte_index++)
+        if (!byte_in_slot[bank][byte_index])
+          run_target('{TARGET_BYTE, bank, 0, 0, 0, byte_index, 0}, 1);
+
+    // Every descriptor bit of either half, and random bits, behind a backlog
+    targets.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int bit_index = 0; bit_index < DESC_BITS; bit_index++)
+        targets.push_back('{TARGET_DESCRIPTOR, bank, 0, 0, 0, 0, bit_index});
+    for (int i = 0; i < 60; i++)
+      targets.push_back('{TARGET_ANY, $urandom_range(1), 0, 0, 0, 0, 0});
+    targets.shuffle();
+    foreach (targets[i])
+      run_target(targets[i], 0);
+    if (stream.open) begin
+      stream.random_stream(1, 1, 8);
+      queue_built();
+    end
+    drain(6000);
+    ready_mode = READY_HIGH;
+
+    in_slot_bytes = 0;
+    passed_bytes = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int byte_index = 0; byte_index < 32; byte_index++) begin
+        in_slot_bytes += int'(byte_in_slot[bank][byte_index]);
+        passed_bytes += int'(byte_passed[bank][byte_index]);
+      end
+    $display("attribution: %0d targets, %0d planned slot errors seen, %0d in their planned group slot",
+             targets_run, planned_seen, planned_in_place);
+    $display("attribution: ring bytes with an error inside a slot %0d of 64, passed over outside every slot %0d of 64",
+             in_slot_bytes, passed_bytes);
+    $display("attribution: own poison by group slot 0..7: %0d %0d %0d %0d %0d %0d %0d %0d, slot 0 by the group rule %0d, error-only groups %0d",
+             own_poison[0], own_poison[1], own_poison[2], own_poison[3], own_poison[4], own_poison[5], own_poison[6],
+             own_poison[7], group_poison, model.error_only_groups);
+    if (planned_in_place != planned_seen || planned_seen != 2 * 8 * 22)
+      fail($sformatf("%0d of %0d planned slot errors landed in their planned group slot", planned_in_place, 2 * 8 * 22));
+  endtask
+
   task automatic run_parity();
     injection_t cases [$];
     int pulses_before;
@@ -1022,6 +1566,7 @@ module ibq_tb;
       check_err_count();
     end
     ready_mode = READY_HIGH;
+    run_attribution();
   endtask
 
   task automatic run_malformed();
@@ -1231,6 +1776,28 @@ module ibq_tb;
     check_err_count();
   endtask
 
+  // Full chunks from a full queue with ready high. Every group takes min(8, SLOT_LIMIT, end marks
+  // in its window), and a group follows every transfer in the next cycle, except near a step
+  // that passed two seams. Instructions of 1 to 6 bytes, then a stream in which half the
+  // instructions are one byte long, so that end marks crowd at the ends of chunks.
+  task automatic full_queue_groups();
+    for (int dense = 0; dense < 2; dense++) begin
+      stream.one_byte_percent = dense ? 50 : 0;
+      ready_mode = READY_LOW;
+      stream.random_stream(62, 1, 6);
+      queue_built();
+      wait_all_sent();
+      wait_cycles(30);
+      full_groups_on = 1;
+      ready_mode = READY_HIGH;
+      stream.random_stream(60, 1, 6);
+      queue_built();
+      drain();
+      full_groups_on = 0;
+    end
+    stream.one_byte_percent = 0;
+  endtask
+
   task automatic run_limit();
     logic [15:0] value;
     logic [31:0] messages [$];
@@ -1243,7 +1810,12 @@ module ibq_tb;
       queue_built();
       drain();
       expect_max_group(limit, $sformatf("SLOT_LIMIT %0d", limit));
+      full_queue_groups();
     end
+    $display("limit: %0d groups from a held window checked for their size, %0d transfers for the next group",
+             full_groups_checked, next_groups_checked);
+    if (full_groups_checked == 0 || next_groups_checked == 0)
+      fail("the full-queue group checks never ran");
 
     // A write reaches the first step within two rounds
     set_limit(1);
