@@ -1,0 +1,193 @@
+# Placement of ibq at the slow corner
+
+source [file dirname [info script]]/platform.tcl
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/scan.odb
+read_slow_liberty
+read_sdc $::env(SDC_FUNC)
+set_flow_dont_use
+
+# The functional SDC holds scan_en at 0. The flow leaves it free, so that
+# repair buffers its net, which reaches every flop, for the shift mode.
+unset_case_analysis [get_ports scan_en]
+
+# Parasitics and derates
+# Clock wires are estimated on M5, whose resistance is well below the
+# platform's clock estimate. The derates are the functional SDC's, held here
+# for every SDC that the flow reads: 5% on-chip variation, and 10% on the
+# macro, whose view is typical only.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro_master]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro_master]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Through-bus stations
+# Each station's cells are held to a region at its end of the macro block's
+# height band: the east station beside the east pins, the west one beside the
+# west pins.
+set macro_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$macro_box eq {}} {
+    set macro_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $macro_box x0 y0 x1 y1
+    set macro_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+lassign $macro_box block_x0 block_y0 block_x1 block_y1
+
+set station_width [expr {round(12.0 * $dbu)}]
+set station_boxes [dict create \
+  u_station_east [list [expr {[$core xMax] - $station_width}] $block_y0 [$core xMax] $block_y1] \
+  u_station_west [list [$core xMin] $block_y0 [expr {[$core xMin] + $station_width}] $block_y1]]
+
+dict for {station box} $station_boxes {
+  set region [odb::dbRegion_create $block $station]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $station]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "$station.*" $name] || [string match "$station/*" $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 50 "No cell of $station found."
+  }
+  utl::info FLW 51 "$station: $members cells in its region."
+}
+
+proc step_time {name start} {
+  utl::info FLW 52 [format "%s took %d s." $name [expr {[clock seconds] - $start}]]
+}
+
+# Global placement
+# The scan inputs' tie goes once the chains are stitched, so it gets no buffers.
+set start [clock seconds]
+set_dont_touch [get_nets scan_tie_low]
+buffer_ports -inputs -outputs
+global_placement -timing_driven -routability_driven -density 0.60
+step_time "Global placement" $start
+
+set start [clock seconds]
+unset_dont_touch [get_nets scan_tie_low]
+source $flow_dir/scan_stitch.tcl
+step_time "Scan stitching" $start
+
+# Repair and legalization
+set start [clock seconds]
+foreach flavour $threshold_flavours {
+  repair_tie_fanout -separation 1.0 [get_lib_pins */TIELOx1_ASAP7_75t_$flavour/L]
+  repair_tie_fanout -separation 1.0 [get_lib_pins */TIEHIx1_ASAP7_75t_$flavour/H]
+}
+estimate_parasitics -placement
+repair_design
+step_time "Design repair" $start
+
+set start [clock seconds]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+step_time "Timing repair" $start
+
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+step_time "Detailed placement" $start
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# Reports
+estimate_parasitics -placement
+set timing_report $build_dir/place_timing.rpt
+set channel [open $timing_report w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -path_group $name]
+  if {[llength $paths] > 0} {
+    puts $channel [format "worst setup slack %-10s %8.1f ps" $name [get_property [lindex $paths 0] slack]]
+  } else {
+    puts $channel [format "worst setup slack %-10s no path" $name]
+  }
+}
+close $channel
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing_report
+
+# Head loop: the worst path between the loop's registers, and the worst path
+# back into the head itself
+set loop_cells {}
+set head_cells {}
+foreach cell [get_cells *u_head_loop.*] {
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    lappend loop_cells $cell
+    if {[string match *u_head_loop.head* [get_full_name $cell]]} {
+      lappend head_cells $cell
+    }
+  }
+}
+if {[llength $loop_cells] == 0 || [llength $head_cells] == 0} {
+  utl::error FLW 53 "No head-loop register found."
+}
+report_checks -path_delay max -from $loop_cells -to $loop_cells -fields {slew cap fanout} \
+  -digits 1 > $build_dir/place_head_loop.rpt
+report_checks -path_delay max -from $loop_cells -to $head_cells -fields {slew cap fanout} \
+  -digits 1 >> $build_dir/place_head_loop.rpt
+
+set util_report_file $build_dir/place_util.rpt
+source $flow_dir/report_util.tcl
+
+# Congestion estimate from a global route that is not kept
+# The clock nets, not yet buffered, are left out, and five rip-up rounds keep
+# the estimate short.
+set start [clock seconds]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+tee -file $build_dir/place_congestion.rpt -quiet {
+  global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 5 -verbose
+}
+step_time "Global route estimate" $start
+
+# Pictures: cells and pins without the grid, the stations and the head loop
+# highlighted, then the estimate's congestion. Display settings need the GUI,
+# which runs here without a screen.
+proc save_pictures {build_dir} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Special Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -name "u_station_*" -type Inst -highlight 1
+  select -name "u_read_side.u_head_loop.*" -type Inst -highlight 4
+  save_image -resolution 0.1 $build_dir/place.png
+  gui::clear_highlights -1
+  gui::clear_selections
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  gui::set_heatmap Routing rebuild
+  save_image -resolution 0.1 $build_dir/place_congestion.png
+}
+gui::show "save_pictures $build_dir" false

@@ -1,0 +1,54 @@
+# ASAP7 views, read in place from the installed platform
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threshold_flavours {L R SL}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $threshold_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lef $platform_dir/lef/fakeregfile_32x46.lef
+
+# Slow corner, every flavour
+set slow_liberty {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_liberty \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# The macro has a typical view only
+set macro_liberty $platform_dir/lib/NLDM/fakeregfile_32x46.lib
+
+set macro_master fakeregfile_32x46
+set tap_master TAPCELL_ASAP7_75t_R
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+}
+
+proc read_slow_liberty {} {
+  global slow_liberty macro_liberty platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib $slow_liberty {
+    read_liberty $lib
+  }
+  read_liberty $macro_liberty
+}
+
+# Cells that repair may not choose: the platform's congestion list and the scan
+# and gating cells, which only synthesis and the scan swap place.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+set_thread_count $::env(THREADS)
