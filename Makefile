@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST SDC_FUNC THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn scan place early bench ci clean
+.PHONY: all synth floorplan pdn scan place check-floorplan early bench bench-ci model-selftest ci clean
 all: place
 
 -include flow/synth.mk
@@ -85,10 +85,34 @@ early: $(BUILD)/place.odb
 bench:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
-ci: bench place early
+# The bench with its coverage and mutants, as CI runs it
+bench-ci:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# The cycle model's hand-worked cases
+model-selftest:
+	python3 model/ibq_model.py --selftest
+
+# The placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# Continuous integration: every step runs, and the summary line counts them.
+CI_STEPS := model-selftest bench-ci place check-floorplan early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci step $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step: failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-bench
+	rm -rf $(BUILD) build/signoff-early build/signoff-bench build/signoff-ci
 
 FORCE:
 
