@@ -87,7 +87,7 @@ bench:
 
 # The bench with its coverage and mutants, as CI runs it
 bench-ci:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
 
 # The cycle model's hand-worked cases
 model-selftest:

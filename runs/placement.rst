@@ -1,0 +1,92 @@
+===================================
+Placement runs of the trial netlist
+===================================
+
+All runs place the 36-byte-window netlist of ``make synth`` (47,878 cells with the 18 macros)
+on the designed floorplan: core 216.0 x 86.4 um, macro block 124.9 x 34.1 um at the centre,
+46.0% starting utilization with the scan flops. Timing is at SS with ideal clocks, 5% OCV, 10%
+on the macro and 40 ps of setup uncertainty, on placement parasitics. Overflow is the total of
+the global-route estimate that ``flow/place.tcl`` runs after placement (five rip-up rounds, clock
+nets left out).
+
+First placement
+===============
+
+Scripts of commit 97d94e2, ``make place THREADS=4``.
+
+.. code-block:: text
+
+   worst setup slack clk           -92.2 ps
+   worst setup slack ring_clk     2290.7 ps
+   tns max -5290.99
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2        541099   339342     62.71%     1815
+   M4        484826   283603     58.50%     2145
+   M6        355403   192790     54.25%     2966
+   M7        366411    27611      7.54%       26
+   Total    2855137  1357066     47.53%     7040
+
+Every violating endpoint lies in the head loop (OpenROAD's ``find_timing_paths`` on the placed
+database of an identical run, grouped by start and end register):
+
+.. code-block:: text
+
+   count   worst (ps)  from -> to
+      23    -92.2  u_head_loop.head_mask -> u_head_loop.sc_slot_len
+      19    -88.1  u_head_loop.head_mask -> u_head_loop.sc_slot_off
+       8    -70.2  u_head_half.end_mark  -> u_head_loop.sc_slot_off
+       5    -55.3  u_head_loop.head_mask -> u_head_loop.head_mask
+      32    -52.2  u_next_half.valid     -> u_head_loop.sc_slot_brtag
+      10    -30.1  u_head_loop.head_mask -> u_head_half.last_mark
+
+The loop itself (head back to head) misses by 55.3 ps, inside the 5% of the period (62.5 ps)
+that placement is allowed before the tree. The SC registers' slot offsets and lengths miss by
+up to 92 ps: their logic is the loop's end-mark count followed by a 64-wide encoder. The SC
+registers were placed from x = 24 to 206 um, drawn towards the eight slot lanes, while the head
+register sat at x = 80 to 103 um; the worst path carried a 106 ps wire.
+
+The overflow is almost all on the horizontal layers. An earlier trial on a 32-byte netlist,
+with M2 followpins over the M1 rails as the platform's own grid has them, reported a total
+overflow of 195,804 with M2 at 97.9% usage. Removing the followpins gave M2 20% more tracks;
+that trial also differed in netlist and placement settings, so the share of the change is not
+known. A net analysis of that trial gave 349 mm of horizontal half-perimeter on the unnamed
+combinational nets against 81 mm vertical: the compaction network's selection of each slot's
+bytes from the whole 64-byte ring, with its gates spread between the sources, is the likely
+cause.
+
+Head loop held at the centre
+============================
+
+The registers that the loop writes (head, both mark halves, SC stage) were held to
+an inclusive region of 70 x 20 um at the centre of the width, just below the macro block.
+``make place THREADS=6`` on the scripts of commit 97d94e2 with that region added.
+
+.. code-block:: text
+
+   worst setup slack clk           -83.5 ps
+   tns max -7439.15
+   Total overflow 20964 (M2 6432, M4 6685, M6 7512)
+   utilization 51.2 %, SLVT 11.0 %
+
+The worst slack improved by 8.7 ps, but the total negative slack grew and the overflow tripled,
+because the region packed more logic into the centre, where the heat map was already at 80 to
+100%. The region was not kept. The SC paths need a shallower slot-offset and length logic in
+the RTL, or a later clock at the SC registers after the tree (their paths into X1 have about
+900 ps to spare before placement).
+
+Placement of this landing
+=========================
+
+``make place THREADS=6`` at commit 7b29b9f, whose flow scripts are those of the first placement.
+The figures repeat the first placement's exactly: worst setup slack -92.2 ps on ``clk`` and
++2,290.7 ps on ``ring_clk``, total negative slack -5.29 ns, overflow 7,040 (M2 1,815, M4 2,145,
+M6 2,966), utilization 50.6% (cells and macros over the core; 46.0% before placement), SLVT 7.5%
+of 56,160 cells. ``make check-floorplan`` passes every target on this database, and
+``signoff run signoff/ibq.toml --early build/ibq/place.odb`` gives PARTIAL with lock, placement
+(taps), exceptions, constrained and sdc passing.
+
+Pictures of this run, scaled down with ImageMagick: ``floorplan.png`` (the floorplan stage),
+``place.png`` (stations highlighted yellow, head-loop registers orange) and
+``place_congestion.png`` (the estimate's routing congestion, blue 0% to red 100%). The heat map
+shows the centre of the width, from the macros to the south edge, at 80 to 100%, and the 50 um
+at each side at 40 to 60%.

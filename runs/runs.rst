@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS (worst setup slack and total negative
+slack of ``clk``, ideal clocks before the tree); overflow is the global-route estimate after
+placement; area is standard cells plus macros. Hold, DRC and routed figures come with the stages
+that are not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, windows 24 to 38
+     - 439ab67
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,390 to 7,750
+     - window_study.rst
+   * - First placement
+     - 97d94e2
+     - placement
+     - -92.2
+     - -5.29
+     - not run
+     - 7,040
+     - not run
+     - 9,452
+     - placement.rst
+   * - Head loop held at the centre
+     - 97d94e2 and a region
+     - placement
+     - -83.5
+     - -7.44
+     - not run
+     - 20,964
+     - not run
+     - 9,560
+     - placement.rst
+   * - Placement of this landing
+     - 7b29b9f
+     - placement
+     - -92.2
+     - -5.29
+     - not run
+     - 7,040
+     - not run
+     - 9,452
+     - placement.rst

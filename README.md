@@ -1,0 +1,83 @@
+# ibq: instruction byte queue and compaction stage
+
+ibq (Lemongrass-IBQ) is the instruction byte queue and compaction stage of a wide x86 core.
+Predecode writes one 32-byte chunk per cycle into a 64-entry queue held in 18 SRAM macros (two
+banks by chunk parity). A one-cycle head-advance loop finds up to eight complete instructions in a
+36-byte window at the head, and a three-stage compaction network hands them to decode as one
+group of up to eight slots of up to 15 bytes. Parity is generated on write and checked on read, a
+configuration ring sets the slot limit and reads the error count, and the branch unit's
+resolved-branch bus passes through in exactly two cycles. The block is built flat in ASAP7 for
+800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+![Placement: macros in two tiers at the centre, stations at the east and west ends (yellow), head-loop registers (orange)](runs/place.png)
+
+The block is **not signed off**. It is placed; clock trees, routing and the full sign-off run are
+the next stages (see Status).
+
+## Targets and measured results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -92.2 ps after placement, ideal clocks (not met; 5% of the period is the placement target) | `make place`, commit 7b29b9f ([record](runs/placement.rst)) |
+| Ring clock | 200 MHz, asynchronous | worst setup slack +2,290.7 ps after placement | same run |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.795 (RTL) | `signoff run signoff/ibq.toml --only lock,design,bench`, commit e057bd7 |
+| Chunk latency, empty queue | at most 9 cycles | 8 (RTL) | same run |
+| Through bus | exactly 2 cycles | 2 (RTL) | same run |
+| Cells | about 50,000 | 47,878 at synthesis | `make synth`, commit 439ab67 ([window study](runs/window_study.rst)) |
+| Outline | about 2.5:1 at 46% starting utilization | 216.0 x 86.4 um core, 2.50:1, 46.0% | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 7.5% of cells after placement | same run |
+| Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most | `make check-floorplan` |
+| Signal routing | M1 to M7 | global-route estimate after placement: overflow 7,040, on M2, M4 and M6 | same run |
+| Static IR drop | within 3% per rail | not run yet | |
+| Hold at FF, port budgets after the tree, routed timing | sign-off | not run yet | |
+
+Bench figures are from the RTL; the gate-level runs come with the full sign-off run.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `ibq` |
+| `tb/` | the top-level bench `ibq_tb` and its reference model, and the macro's behavioural model |
+| `tests/unit/` | unit benches of the read side, the compaction network and the periphery |
+| `model/` | the cycle model of the read side (`python3 model/ibq_model.py --table`) |
+| `constraints/` | SDC by mode: `ibq_func.sdc`, `ibq_shift.sdc` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | the sign-off configuration and its locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run records, pictures and report excerpts |
+
+## Building
+
+Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, and the project's sign-off tool `signoff`, which
+the project needs for every check of its function, timing and layout.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the cycle model's self-test, the bench with coverage, mutants and the throughput goals, synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make synth` | the netlist `build/ibq/synth.v` |
+| `make place` | floorplan through placement, a checkpoint per stage under `build/ibq/` |
+| `make bench` | `signoff run signoff/ibq.toml --only lock,design,bench` |
+| `make early` | `signoff run signoff/ibq.toml --early build/ibq/place.odb` |
+
+A stage is redone when the content of its inputs changes. `THREADS` (default 8) sets the thread
+count of every tool.
+
+## Status
+
+The RTL, the bench and the flow through placement are in place, and CI runs all of them. The
+bench passes every run on the RTL, with 30 of 30 and 20 of 20 mutants caught and 99.7% of lines
+and 99.4% of branches covered. `signoff --early` passes on the placed database in both modes.
+
+Open items, each with its figure in `signoff/pending` or in the run records:
+
+- Setup timing after placement misses by 92.2 ps at SS. Every violating path is in the head loop,
+  and the worst end at the SC registers' slot offsets and lengths (the loop back to the head
+  misses by 55.3 ps). The fix is a shallower slot-offset and length logic, or a later clock at
+  the SC registers after the tree.
+- The global-route estimate overflows by 7,040 on the horizontal layers, in the centre of the
+  width, where the compaction network gathers each slot's bytes from the whole window ring.
+- Clock trees, routing, GDS, the gate-level runs and the full sign-off run have not been made.
+- The locked throughput goal is the 32-byte window's 6.5; the chosen 36-byte window's bound of
+  7.25 is added by the sign-off configuration.
