@@ -16,8 +16,7 @@ malformed, core_reset, ring_reset and limit. Every run passes on the RTL at W = 
 sign-off run ``signoff run signoff/ibq.toml --only lock,design,bench`` (PASS, with ``FIGURE
 ipc`` 7.795, ``FIGURE chunk_latency`` 8 and ``FIGURE through_cycles`` 2). The periphery unit
 bench (``tests/unit/periphery_tb.sv``) covers the configuration crossing in more detail. The
-floorplan, placed timing and port timing come from ``make place`` at commit 7b29b9f (runs,
-placement record). Timing after the clock tree and routing has not run yet.
+floorplan, placed timing and port timing come from ``make place`` (runs, placement record). Timing after the clock tree and routing has not run yet.
 
 Deliberate faults, each in a copy of the RTL, show that the bench catches what the fixes
 prevent. The faults were run on the RTL before the read side took its final form.
@@ -146,7 +145,7 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - Two tiers, even over odd, with the columns mirrored in pairs so that each 14 um channel
        serves four macros: 124.7 x 33.6 um at the centre.
      - floorplan run: macro placement, tap check and the layout picture
-     - placed: the macro block is 124.9 x 34.1 um at the centre of a 216.0 x 86.4 um core,
+     - placed: the macro block is 124.9 x 34.1 um at the centre of a 212.1 x 86.4 um core,
        46.0% starting utilization; ``make check-floorplan`` passes (columns, tiers, R0 and MY
        only, four 14 um channels between columns); the tap rule passes in ``signoff --early``
    * - R9
@@ -158,9 +157,10 @@ test feature, or a claim of the plan that does not hold but costs no target.
        a registered enable. The aligner is folded into the compaction network by absolute ring
        offset. The latency stays 8.
      - placed timing at SS on the loop, before RTL freeze
-     - not met yet: after placement (ideal clocks) the loop back to the head misses by 55.3 ps,
-       inside 5% of the period, but the SC registers' slot offsets and lengths, fed by the
-       same end-mark count, miss by 92.2 ps
+     - after placement at SS (ideal clocks, synthesis by module): the loop back to the head is
+       -14.9 ps and the worst path, into the SC slot-length registers fed by the same end-mark
+       count, -41.8 ps, inside the 5% of the period allowed before the tree; timing after the
+       tree and routing not run yet
    * - R10
      - The window choice can move onto a failing goal
      - The plan picks the window by cell count while the locked goal stays at 6.5. Windows of 24
@@ -184,8 +184,8 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - port timing in ``func`` at SS; the bench checks the one-cycle offset in every run
        (bench run parity drives the errors); model self-test "poisoned slot and a stall"
      - model self-test passed; bench passes on the RTL and fails when ``mchk_err`` rises
-       without a transfer; after placement at SS ``mchk_err`` leaves with 421 ps to spare and
-       ``slot_ready`` reaches its registers with 76 ps to spare
+       without a transfer; after placement at SS ``mchk_err`` leaves with 425 ps to spare and
+       ``slot_ready`` reaches its registers with 53 ps to spare
    * - S1
      - A one-cycle stall makes the byte half load the wrong chunk
      - The mark half loads chunk c at edge Ek and the read address moves to c+2. Ek+1 is

@@ -1196,15 +1196,14 @@ into ``ibq_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_L``. The RTL wr
 enabled registers. Synthesis folds each register's synchronous reset into its enable before the
 pass, so every gated enable includes the domain's reset, and gates only enables that load 4 flops
 or more; a smaller group keeps a multiplexer in front of each flop. The test enable of every gate
-is one OR of ``scan_en`` and ``scan_mode``. At W = 36 there are 23 gates. The largest drives the
-3,883 flops of X1, X2 and OUT, whose enable is ``slot_ready``, or no valid slot at OUT, or the
-reset. The others serve the two hold registers (352 flops each), the input register (339, by
-``chk_valid``), the byte halves' data (256 each), each station's data register (192, by the
-valid that it captures), the SC slot fields (152), the mark halves (116 each) and small groups in
-the credit counter, the tail, the injector and the configuration logic. Of the flops with a reset
-value and an enable, such as the head mask, the SC valid, pass-mask and error registers and the
-byte halves' error flags, synthesis gates none: they keep a multiplexer, and with the flops that
-load at every edge they make up 249 ungated flops on ``clk`` and 43 on ``ring_clk``.
+is an OR of ``scan_en`` and ``scan_mode``. Synthesis maps each module on its own, so an enable
+shared by several instances gets a gate in each: at W = 36 there are 39 gates (``make synth``).
+The X1, X2 and OUT registers, whose enable is ``slot_ready``, or no valid slot at OUT, or the
+reset, take 17 of them, one for each X1 and X2 instance and one for OUT. The others serve the two hold registers, the byte halves' data,
+the input register (by ``chk_valid``), each station's data register (by the valid that it
+captures), the SC slot fields, the mark halves and small groups in the credit counter, the
+tail, the injector and the configuration logic. Flops with a reset value and an enable, such as
+the head mask, keep a multiplexer in front of each flop.
 
 Port budgets count from the mean clock arrival at the registers, so the tree's skew at the port
 registers is part of each budget and is checked at sign-off.

@@ -82,7 +82,9 @@ proc step_time {name start} {
 set start [clock seconds]
 set_dont_touch [get_nets scan_tie_low]
 buffer_ports -inputs -outputs
-global_placement -timing_driven -routability_driven -density 0.60
+# The phi coefficient sits a little below the placer's default of 1.05: at the
+# default the placement of this netlist diverged (GPL-0307).
+global_placement -timing_driven -routability_driven -density 0.60 -max_phi_coef 1.04
 step_time "Global placement" $start
 
 set start [clock seconds]

@@ -1,4 +1,4 @@
-# Flat synthesis of ibq to ASAP7 at the slow corner (SS, 0.63 V, 100 C)
+# Synthesis of ibq with ABC per module to ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 yosys -import
 
 set out_dir build/ibq
@@ -34,13 +34,15 @@ set parameters {}
 if {[info exists ::env(WINDOW_BYTES)] && $::env(WINDOW_BYTES) ne ""} {
     lappend parameters -G WINDOW_BYTES=$::env(WINDOW_BYTES)
 }
-read_slang --threads 4 --ignore-assertions --top ibq {*}$parameters {*}$rtl_files
+read_slang --threads 4 --ignore-assertions --keep-hierarchy --top ibq {*}$parameters {*}$rtl_files
 hierarchy -check -top ibq
 
-# Generic synthesis, flat
-# The stock adder map and the ABC pass of synth are left out, so that the one
-# ABC pass below maps every path for delay.
-synth -top ibq -flatten -noabc
+# Generic synthesis, hierarchical
+# The stock adder map and the ABC pass of synth are left out, so that the ABC
+# pass below maps every path for delay. Each module keeps its own cells until
+# the netlist is written, so that a cell's name after flattening starts with
+# the path of its instance.
+synth -top ibq -noabc
 check -assert
 
 # Only rising-edge flops without asynchronous set or reset, and no latches
@@ -69,9 +71,11 @@ yosys rename -wire -suffix _reg {t:$_DFF*}
 # Clock gate cells
 # The wrapper drives the test enable of every gate from scan_en OR scan_mode.
 read_slang --top ibq_clock_gate_scan rtl/ibq_clock_gate.sv flow/synth_cells.sv
-add -global_input scan_en 1 ibq ibq_clock_gate_scan
-add -global_input scan_mode 1 ibq ibq_clock_gate_scan
+add -global_input scan_en 1 *
+add -global_input scan_mode 1 *
 hierarchy -check -top ibq
+setattr -mod -set keep_hierarchy 1 *
+setattr -mod -unset keep_hierarchy ibq_clock_gate_scan
 flatten
 techmap
 # Without -nodffe and -nosdff, opt folds the multiplexers of the small groups
@@ -115,6 +119,20 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* TIE*} {
     lappend abc_args -dont_use $pattern
 }
 abc -D $abc_delay_ps -constr $constraint_file {*}$abc_args
+opt_clean -purge
+
+# Hierarchical netlist
+# The writer gives every private name a public one, _N_, within its module.
+# Reading it back and flattening prefixes each name with its instance path.
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth_hier.v
+design -reset
+foreach lib [concat $cell_libs [list $seq_lib $macro_lib]] {
+    read_liberty -lib $lib
+}
+read_verilog $out_dir/synth_hier.v
+hierarchy -check -top ibq
+setattr -mod -unset keep_hierarchy *
+flatten
 opt_clean -purge
 
 # Constants and feedthroughs

@@ -2,8 +2,8 @@
 Placement runs of the trial netlist
 ===================================
 
-All runs place the 36-byte-window netlist of ``make synth`` (47,878 cells with the 18 macros)
-on the designed floorplan: core 216.0 x 86.4 um, macro block 124.9 x 34.1 um at the centre,
+The runs before the slot lanes place the flat 36-byte-window netlist of ``make synth`` (47,878
+cells with the 18 macros) on the designed floorplan: core 216.0 x 86.4 um, macro block 124.9 x 34.1 um at the centre,
 46.0% starting utilization with the scan flops. Timing is at SS with ideal clocks, 5% OCV, 10%
 on the macro and 40 ps of setup uncertainty, on placement parasitics. Overflow is the total of
 the global-route estimate that ``flow/place.tcl`` runs after placement (five rip-up rounds, clock
@@ -74,19 +74,81 @@ because the region packed more logic into the centre, where the heat map was alr
 the RTL, or a later clock at the SC registers after the tree (their paths into X1 have about
 900 ps to spare before placement).
 
-Placement of this landing
-=========================
+Repeat of the first placement
+=============================
 
-``make place THREADS=6`` at commit 7b29b9f, whose flow scripts are those of the first placement.
-The figures repeat the first placement's exactly: worst setup slack -92.2 ps on ``clk`` and
+``make place THREADS=6`` at commit 7b29b9f, whose flow scripts are those of the first placement,
+repeated its figures exactly: worst setup slack -92.2 ps on ``clk`` and
 +2,290.7 ps on ``ring_clk``, total negative slack -5.29 ns, overflow 7,040 (M2 1,815, M4 2,145,
 M6 2,966), utilization 50.6% (cells and macros over the core; 46.0% before placement), SLVT 7.5%
 of 56,160 cells. ``make check-floorplan`` passes every target on this database, and
 ``signoff run signoff/ibq.toml --early build/ibq/place.odb`` gives PARTIAL with lock, placement
 (taps), exceptions, constrained and sdc passing.
 
+The congestion heat map showed the centre of the width, from the macros to the south edge, at
+80 to 100%, and the 50 um at each side at 40 to 60%.
+
+
+Slot lanes and synthesis by module
+==================================
+
+To test the cause of the horizontal overflow, the compaction network of each slot was held to a
+lane above its own south pins (an inclusive region of one eighth of the width), with the byte
+halves in a band under the macro block. Flat synthesis leaves combinational cells without their
+module's name, so these runs used a synthesis that maps each module on its own and flattens the
+netlist afterwards, which keeps the instance path in every cell's name (47,006 cells and
+7,590 um2, against 47,878 cells and 7,747 um2 flat; no logic is merged across modules). Each
+configuration was placed once, from the scripts of commit 7b29b9f with the change stated;
+figures as above.
+
+.. code-block:: text
+
+   run                                      overflow   M2/M4/M6             WNS (ps)   TNS (ps)
+   flat, committed scripts                     7,128   1,830/2,131/3,053     -92.2     -5,291
+   flat, max_phi_coef 1.04                     9,725   2,726/2,798/4,086    -152.9    -21,851
+   by module, committed scripts           GPL-0307 (global placement diverged)
+   by module, max_phi_coef 1.04                5,939   1,554/1,743/2,531     -41.8     -1,288
+   by module, lanes and window band           10,106   2,576/2,822/4,537     -49.5     -2,995
+   by module, lanes, max_phi_coef 1.04        10,979   2,923/3,194/4,658     -22.0       -442
+   by module, lanes for X2 and OUT only       12,902   3,366/3,636/5,700    -102.3    -14,353
+   by module, lanes and 4,608 trunk buffers   13,507   3,926/3,847/5,565      +5.8          0
+
+The lanes did not lower the horizontal wire and raised the vertical wire by 11 to 27%, and the
+compaction cells packed into each lane made the lanes and M6 hot, so every lane run overflowed
+more than the free placement. The 195,804 of the earliest trial belongs to an older flow and
+netlist; the flat run of the committed scripts is the baseline. Synthesis by module with the
+placer's phi coefficient at 1.04 gave both the least overflow and the best slack, so both were
+adopted: ``flow/synth.tcl`` now maps by module, and ``flow/place.tcl`` sets
+``-max_phi_coef 1.04``. One placement per configuration leaves the ranking indicative: a 1%
+change of that coefficient moved the flat run from 7,128 to 9,725 and its slack by 60 ps.
+
+Placement of this landing
+=========================
+
+``make place THREADS=8`` with synthesis by module and ``-max_phi_coef 1.04``. Synthesis gave
+47,006 cells (7,590 um2 with the macros), so the floorplan stage sized a core of
+212.1 x 86.4 um (aspect 2.46) for 46.0% with the scan flops.
+
+.. code-block:: text
+
+   worst setup slack clk           -41.8 ps
+   worst setup slack ring_clk     2487.8 ps
+   tns max -1288.46
+   head loop back to the head      -14.9 ps
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2        525422   320443     60.99%     1498
+   M4        471439   274506     58.23%     1741
+   M6        348813   191016     54.76%     2618
+   M7        359940    42828     11.90%       14
+   Total    2788088  1361733     48.84%     5963
+   utilization 51.4 % (cells and macros), SLVT 10.0 % of 57,500 cells
+
+The worst path still runs from the head mask to an SC slot-length register, and it lies inside
+the 5% of the period (62.5 ps) allowed before the tree.
+On this database ``make check-floorplan`` passes every target, and ``make early`` gives PARTIAL
+with lock, placement (taps), constrained, exceptions and sdc passing.
+
 Pictures of this run, scaled down with ImageMagick: ``floorplan.png`` (the floorplan stage),
-``place.png`` (stations highlighted yellow, head-loop registers orange) and
-``place_congestion.png`` (the estimate's routing congestion, blue 0% to red 100%). The heat map
-shows the centre of the width, from the macros to the south edge, at 80 to 100%, and the 50 um
-at each side at 40 to 60%.
+``place.png`` (stations highlighted yellow, head-loop cells orange) and ``place_congestion.png``
+(the estimate's routing congestion, blue 0% to red 100%). The heat map shows the same hot centre
+as the flat runs.

@@ -50,7 +50,7 @@ that are not built yet.
      - not run
      - 9,560
      - placement.rst
-   * - Placement of this landing
+   * - Flat synthesis, repeat of the first placement
      - 7b29b9f
      - placement
      - -92.2
@@ -59,4 +59,24 @@ that are not built yet.
      - 7,040
      - not run
      - 9,452
+     - placement.rst
+   * - Slot lanes and synthesis by module (eight configurations)
+     - 7b29b9f and changes
+     - placement
+     - -152.9 to +5.8
+     - 
+     - not run
+     - 5,939 to 13,507
+     - not run
+     - 
+     - placement.rst
+   * - Synthesis by module, phi 1.04 (this landing)
+     - this landing
+     - placement
+     - -41.8
+     - -1.29
+     - not run
+     - 5,963
+     - not run
+     - 9,425
      - placement.rst

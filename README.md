@@ -18,16 +18,16 @@ the next stages (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -92.2 ps after placement, ideal clocks (not met; 5% of the period is the placement target) | `make place`, commit 7b29b9f ([record](runs/placement.rst)) |
-| Ring clock | 200 MHz, asynchronous | worst setup slack +2,290.7 ps after placement | same run |
+| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -41.8 ps after placement, ideal clocks (within the 62.5 ps, 5% of the period, allowed before the tree; not signed off) | `make place` of this landing ([record](runs/placement.rst)) |
+| Ring clock | 200 MHz, asynchronous | worst setup slack +2,487.8 ps after placement | same run |
 | Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.795 (RTL) | `signoff run signoff/ibq.toml --only lock,design,bench`, commit e057bd7 |
 | Chunk latency, empty queue | at most 9 cycles | 8 (RTL) | same run |
 | Through bus | exactly 2 cycles | 2 (RTL) | same run |
-| Cells | about 50,000 | 47,878 at synthesis | `make synth`, commit 439ab67 ([window study](runs/window_study.rst)) |
-| Outline | about 2.5:1 at 46% starting utilization | 216.0 x 86.4 um core, 2.50:1, 46.0% | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 7.5% of cells after placement | same run |
+| Cells | about 50,000 | 47,006 at synthesis, 57,500 after placement | `make synth` and `make place` ([window study](runs/window_study.rst)) |
+| Outline | about 2.5:1 at 46% starting utilization | 212.1 x 86.4 um core, 2.46:1, 46.0% | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 10.0% of cells after placement | same run |
 | Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most | `make check-floorplan` |
-| Signal routing | M1 to M7 | global-route estimate after placement: overflow 7,040, on M2, M4 and M6 | same run |
+| Signal routing | M1 to M7 | global-route estimate after placement: overflow 5,963, on M2, M4 and M6 | same run |
 | Static IR drop | within 3% per rail | not run yet | |
 | Hold at FF, port budgets after the tree, routed timing | sign-off | not run yet | |
 
@@ -72,11 +72,11 @@ and 99.4% of branches covered. `signoff --early` passes on the placed database i
 
 Open items, each with its figure in `signoff/pending` or in the run records:
 
-- Setup timing after placement misses by 92.2 ps at SS. Every violating path is in the head loop,
-  and the worst end at the SC registers' slot offsets and lengths (the loop back to the head
-  misses by 55.3 ps). The fix is a shallower slot-offset and length logic, or a later clock at
-  the SC registers after the tree.
-- The global-route estimate overflows by 7,040 on the horizontal layers, in the centre of the
+- Setup timing after placement is -41.8 ps at SS with ideal clocks, inside the 5% of the
+  period allowed before the tree, but not met. Every violating path is in the head loop; the
+  worst end at the SC registers' slot offsets and lengths, and the loop back to the head is
+  -14.9 ps.
+- The global-route estimate overflows by 5,963 on the horizontal layers, in the centre of the
   width, where the compaction network gathers each slot's bytes from the whole window ring.
 - Clock trees, routing, GDS, the gate-level runs and the full sign-off run have not been made.
 - The locked throughput goal is the 32-byte window's 6.5; the chosen 36-byte window's bound of
