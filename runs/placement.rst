@@ -148,6 +148,31 @@ the 5% of the period (62.5 ps) allowed before the tree.
 On this database ``make check-floorplan`` passes every target, and ``make early`` gives PARTIAL
 with lock, placement (taps), constrained, exceptions and sdc passing.
 
+The worst path, from ``build/ibq/place_head_loop.rpt`` (delays in ps; buffers inserted by
+repair left out):
+
+.. code-block:: text
+
+   u_head_loop.head_mask[21]_reg/QN      62.9    62.9   SDFHx1_L
+   _15336_/Y   OR4x1_SL                 110.6   248.0   window mask
+   _15338_/Y   OA211x2_SL               149.1   429.1
+   _15768_/Y   OA222x2_R                 52.9   534.8   end-mark count, prefix stages
+   _15769_/Y   AND2x2_R                  42.2   577.0
+   _24076_/Y   OA222x2_R                 49.4   651.6
+   _25312_/Y   AO21x1_R                  37.9   717.5
+   _25313_/Y   AND4x1_SL                 23.2   740.7
+   _25314_/Y   OA211x2_R                 60.9   801.6
+   _25315_/Y   NAND3x1_R                 33.1   834.7
+   _25509_/Y   NOR3x1_R                  24.7   933.8   slot k's end mark
+   _28938_/Y   AND2x2_SL                 53.7  1014.1   length select, 64 wide
+   _28947_/Y .. _28964_/Y  OR5, OR5, OR5, OR4       1227.8
+   u_head_loop.sc_slot_len[26]_reg/D              1228.3   required 1186.5, slack -41.8
+
+The end-mark count and the 64-wide selection of the length take two thirds of the path. The
+loop's own worst path, back into ``head_mask``, has a slack of -14.9 ps. ``signoff run
+signoff/ibq.toml --early build/ibq/synth.v`` on this synthesis gives PARTIAL with lock,
+constrained, exceptions and sdc passing.
+
 Pictures of this run, scaled down with ImageMagick: ``floorplan.png`` (the floorplan stage),
 ``place.png`` (stations highlighted yellow, head-loop cells orange) and ``place_congestion.png``
 (the estimate's routing congestion, blue 0% to red 100%). The heat map shows the same hot centre
