@@ -70,8 +70,8 @@ that are not built yet.
      - not run
      - 
      - placement.rst
-   * - Synthesis by module, phi 1.04 (this landing)
-     - this landing
+   * - Synthesis by module, phi 1.04
+     - a780ddf
      - placement
      - -41.8
      - -1.29

@@ -18,16 +18,16 @@ the next stages (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -41.8 ps after placement, ideal clocks (within the 62.5 ps, 5% of the period, allowed before the tree; not signed off) | `make place` of this landing ([record](runs/placement.rst)) |
+| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -41.8 ps after placement, ideal clocks (within the 62.5 ps, 5% of the period, allowed before the tree; not signed off) | `make place`, commit a780ddf ([record](runs/placement.rst)) |
 | Ring clock | 200 MHz, asynchronous | worst setup slack +2,487.8 ps after placement | same run |
 | Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.795 (RTL) | `signoff run signoff/ibq.toml --only lock,design,bench`, commit e057bd7 |
 | Chunk latency, empty queue | at most 9 cycles | 8 (RTL) | same run |
 | Through bus | exactly 2 cycles | 2 (RTL) | same run |
-| Cells | about 50,000 | 47,006 at synthesis, 57,500 after placement | `make synth` and `make place` ([window study](runs/window_study.rst)) |
-| Outline | about 2.5:1 at 46% starting utilization | 212.1 x 86.4 um core, 2.46:1, 46.0% | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 10.0% of cells after placement | same run |
+| Cells | about 50,000 | 47,006 at synthesis, 57,500 after placement | `make synth` and `make place`, commit a780ddf ([window study](runs/window_study.rst)) |
+| Outline | about 2.5:1 at 46% starting utilization | 212.1 x 86.4 um core, 2.46:1, 46.0% | `make check-floorplan`, commit a780ddf |
+| SLVT share | at most 28% of cells | 10.0% of cells after placement | `make place`, commit a780ddf |
 | Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most | `make check-floorplan` |
-| Signal routing | M1 to M7 | global-route estimate after placement: overflow 5,963, on M2, M4 and M6 | same run |
+| Signal routing | M1 to M7 | global-route estimate after placement: overflow 5,963, on M2, M4 and M6 | `make place`, commit a780ddf |
 | Static IR drop | within 3% per rail | not run yet | |
 | Hold at FF, port budgets after the tree, routed timing | sign-off | not run yet | |
 
