@@ -125,8 +125,8 @@ change of that coefficient moved the flat run from 7,128 to 9,725 and its slack 
 Placement of this landing
 =========================
 
-``make place THREADS=8`` at commit a780ddf: synthesis by module and ``-max_phi_coef 1.04``. Synthesis gave
-47,006 cells (7,590 um2 with the macros), so the floorplan stage sized a core of
+``make place THREADS=8`` at commit a780ddf: synthesis by module and ``-max_phi_coef 1.04``.
+Synthesis gave 47,006 cells (7,590 um2 with the macros), so the floorplan stage sized a core of
 212.1 x 86.4 um (aspect 2.46) for 46.0% with the scan flops.
 
 .. code-block:: text
