@@ -81,3 +81,16 @@ Open items, each with its figure in `signoff/pending` or in the run records:
 - Clock trees, routing, GDS, the gate-level runs and the full sign-off run have not been made.
 - The locked throughput goal is the 32-byte window's 6.5; the chosen 36-byte window's bound of
   7.25 is added by the sign-off configuration.
+
+Known weaknesses, not yet answered by a test or a run:
+
+- The RTL assertion `a_pending_range` in `ibq_bank_read` can fire from random initial values
+  before the reset synchronizer holds the reset (seen with Verilator's random start).
+- The four-state simulation in which no control output is unknown after reset, and the scan
+  flush through every chain, are not written yet; Icarus cannot parse some of the RTL's
+  concurrent assertions.
+- The bench runs only the 36-byte window and one phase of the ring clock against the core clock.
+- Stuck bits in the end-mark count for the next chunk are caught in 3 of 16 hand-made copies
+  (none is in the current mutant draw).
+- The configuration crossing's synchronizers have no `[[crossing]]` entries yet.
+- CI took 28 minutes in a fresh clone, over its 20-minute aim, mostly in global placement.
