@@ -53,24 +53,145 @@ set station_width [expr {round(12.0 * $dbu)}]
 set station_boxes [dict create \
   u_station_east [list [expr {[$core xMax] - $station_width}] $block_y0 [$core xMax] $block_y1] \
   u_station_west [list [$core xMin] $block_y0 [expr {[$core xMin] + $station_width}] $block_y1]]
+set station_ports [dict create u_station_east bru_in u_station_west bru_out]
 
-dict for {station box} $station_boxes {
-  set region [odb::dbRegion_create $block $station]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $station]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match "$station.*" $name] || [string match "$station/*" $name]} {
-      $group addInst $inst
-      incr members
+# Each station's flops, each beside its output inverter, stand in an array
+# in its box, in the order of their bus pins along the edge. The placer takes
+# them as fixed. A region for the stations made the placer diverge (GPL-0307).
+proc bit_pin_y {block port_prefix flop_name} {
+  if {[regexp {\[([0-9]+)\]} $flop_name -> bit]} {
+    set bterm [$block findBTerm "${port_prefix}_data\[$bit\]"]
+  } else {
+    set bterm [$block findBTerm "${port_prefix}_valid"]
+  }
+  if {$bterm eq "NULL"} {
+    utl::error FLW 54 "No pin of ${port_prefix} for $flop_name."
+  }
+  return [[$bterm getBBox] yMin]
+}
+
+proc output_inverter {flop} {
+  set net [[$flop findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
     }
   }
-  if {$members == 0} {
-    utl::error FLW 50 "No cell of $station found."
+  return {}
+}
+
+proc site_free {occupied x0 x1} {
+  foreach interval $occupied {
+    lassign $interval a b
+    if {$x0 < $b && $x1 > $a} {
+      return 0
+    }
   }
-  utl::info FLW 51 "$station: $members cells in its region."
+  return 1
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set station_cells {}
+dict for {station box} $station_boxes {
+  lassign $box x0 y0 x1 y1
+  set flops {}
+  set others {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match "$station.*" $name]} {
+      continue
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops [list [bit_pin_y $block [dict get $station_ports $station] $name] $inst]
+    } else {
+      lappend others $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 50 "No flop of $station found."
+  }
+
+  # Groups of a flop and its inverter, from the top pin down; the clock gate
+  # and its test-enable gate come last.
+  set groups {}
+  set grouped {}
+  foreach entry [lsort -integer -decreasing -index 0 $flops] {
+    set flop [lindex $entry 1]
+    set inverter [output_inverter $flop]
+    set group [list $flop]
+    if {$inverter ne {} && [lsearch -exact $grouped $inverter] < 0} {
+      lappend group $inverter
+      lappend grouped $inverter
+    }
+    lappend groups $group
+  }
+  foreach inst $others {
+    if {[lsearch -exact $grouped $inst] < 0} {
+      lappend groups [list $inst]
+    }
+  }
+
+  # Rows of the box: the placed cells (taps) in each, and the rows used
+  set rows {}
+  foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {$row_y >= $y0 && $row_y + $row_height <= $y1} {
+      lappend rows [list $row_y [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    if {[$ibox xMax] <= $x0 || [$ibox xMin] >= $x1 || [$ibox yMax] <= $y0 || [$ibox yMin] >= $y1} {
+      continue
+    }
+    foreach row $rows {
+      set row_y [lindex $row 0]
+      if {[$ibox yMin] < $row_y + $row_height && [$ibox yMax] > $row_y} {
+        dict lappend occupied $row_y [list [$ibox xMin] [$ibox xMax]]
+      }
+    }
+  }
+
+  # Rows spread evenly over the box's height, at five groups a row
+  set row_step [expr {max(1, [llength $rows] / max(1, int(ceil([llength $groups] / 5.0))))}]
+  set group_index 0
+  for {set r 0} {$r < [llength $rows] && $group_index < [llength $groups]} {incr r $row_step} {
+    lassign [lindex $rows $r] row_y orient
+    set row_occupied [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+    set x [expr {$x0 + $site_width}]
+    while {$group_index < [llength $groups]} {
+      set group [lindex $groups $group_index]
+      set width 0
+      foreach inst $group {
+        incr width [[$inst getMaster] getWidth]
+      }
+      while {$x + $width <= $x1 - $site_width && ![site_free $row_occupied $x [expr {$x + $width}]]} {
+        incr x $site_width
+      }
+      if {$x + $width > $x1 - $site_width} {
+        break
+      }
+      foreach inst $group {
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend row_occupied [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+        lappend station_cells $inst
+        incr x [[$inst getMaster] getWidth]
+      }
+      incr group_index
+    }
+  }
+  if {$group_index < [llength $groups]} {
+    utl::error FLW 55 "$station: [expr {[llength $groups] - $group_index}] cells did not fit its box."
+  }
+  utl::info FLW 51 "$station: [llength $groups] groups placed in its box."
 }
 
 proc step_time {name start} {
@@ -86,6 +207,9 @@ buffer_ports -inputs -outputs
 # default the placement of this netlist diverged (GPL-0307).
 global_placement -timing_driven -routability_driven -density 0.60 -max_phi_coef 1.04
 step_time "Global placement" $start
+foreach inst $station_cells {
+  $inst setPlacementStatus PLACED
+}
 
 set start [clock seconds]
 unset_dont_touch [get_nets scan_tie_low]

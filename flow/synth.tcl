@@ -58,7 +58,10 @@ dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x
 # keeps a multiplexer in front of each flop, because a gate (0.26 um2) saves
 # little against multiplexers of about 0.1 um2 a flop and each gate is one
 # more branch for the clock tree to balance.
-clockgate -pos ibq_clock_gate_scan enable:clk:gated_clk -min_net_size 4
+# The mark halves keep multiplexers too. Their load enable comes out of the
+# head loop late in the cycle, and a gate's enable is due one tree depth
+# below the gate (about 190 ps) before the flops' clock edge.
+clockgate -pos ibq_clock_gate_scan enable:clk:gated_clk -min_net_size 4 * {ibq_mark_half$*} %d
 dfflegalize -cell {$_DFF_P_} x
 
 # Register names
