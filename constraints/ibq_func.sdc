@@ -65,12 +65,30 @@ set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan ports (west)
+# The last chain holds the ring clock's flops, so its two ports count from
+# the ring clock and every other scan port from the core clock.
 set scan_inputs [get_ports scan_* -filter "direction == input"]
 set scan_outputs [get_ports scan_* -filter "direction == output"]
-set_input_delay {*}$core -max 625 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 625 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set core_scan_inputs {}
+foreach port $scan_inputs {
+    if {[get_name $port] ne "scan_in\[23\]"} {
+        lappend core_scan_inputs $port
+    }
+}
+set core_scan_outputs {}
+foreach port $scan_outputs {
+    if {[get_name $port] ne "scan_out\[23\]"} {
+        lappend core_scan_outputs $port
+    }
+}
+set_input_delay {*}$core -max 625 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 625 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$ring -max 625 [get_ports {scan_in[23]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$ring -max 625 [get_ports {scan_out[23]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[23]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n are asynchronous at the pins and feed only the first
