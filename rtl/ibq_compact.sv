@@ -65,8 +65,9 @@ module ibq_compact
 
   // Valid slots are 0..n-1
   // The group poisoning rule reads slot 0 alone to tell whether a group has a slot.
+  // The implication is written as a plain expression because Icarus cannot parse |->.
   a_slots_contiguous : assert property (@(posedge clk) disable iff (rst)
-    sc_valid |-> ((sc_slot_valid & (sc_slot_valid + 1'b1)) == '0));
+    !sc_valid || ((sc_slot_valid & (sc_slot_valid + 1'b1)) == '0));
 
   // Group error
   assign sc_slot_taken = sc_slot_valid & {SLOTS{sc_valid}};
