@@ -14,8 +14,10 @@ export BUILD_DIR := $(BUILD)
 export NETLIST SDC_FUNC THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn scan place check-floorplan early bench bench-ci model-selftest ci clean
-all: place
+.PHONY: all synth floorplan pdn scan place cts grt route final gds check-floorplan early bench bench-ci \
+	model-selftest ci signoff signoff-run own-checks scan-flush xcheck views \
+	check-utilization check-slvt check-clock-skew check-through-bus bus-plan check-cases clean
+all: gds
 
 -include flow/synth.mk
 
@@ -30,6 +32,11 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/platform.tcl $(NETLIST) $(SDC_FUNC)
 PDN_INPUTS := flow/pdn.tcl flow/platform.tcl
 SCAN_INPUTS := flow/scan_swap.tcl flow/platform.tcl
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/report_util.tcl flow/platform.tcl $(SDC_FUNC)
+LATE_INPUTS := flow/corners.tcl flow/platform.tcl flow/report_util.tcl $(SDC_FUNC)
+CTS_INPUTS := flow/cts.tcl $(LATE_INPUTS)
+GRT_INPUTS := flow/grt.tcl flow/grt_layers.tcl $(LATE_INPUTS)
+ROUTE_INPUTS := flow/route.tcl $(LATE_INPUTS)
+FINAL_INPUTS := flow/final.tcl $(LATE_INPUTS)
 
 define hash_inputs
 	@mkdir -p $(BUILD)
@@ -61,6 +68,18 @@ $(BUILD)/scan.inputs: FORCE
 $(BUILD)/place.inputs: FORCE
 	$(call hash_inputs,place,$(PLACE_INPUTS))
 
+$(BUILD)/cts.inputs: FORCE
+	$(call hash_inputs,cts,$(CTS_INPUTS))
+
+$(BUILD)/grt.inputs: FORCE
+	$(call hash_inputs,grt,$(GRT_INPUTS))
+
+$(BUILD)/route.inputs: FORCE
+	$(call hash_inputs,route,$(ROUTE_INPUTS))
+
+$(BUILD)/final.inputs: FORCE
+	$(call hash_inputs,final,$(FINAL_INPUTS))
+
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run_stage,floorplan,floorplan)
 
@@ -73,12 +92,130 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs $(BUILD)/pdn.odb
 $(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/scan.odb
 	$(call run_stage,place,place)
 
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
+	$(call run_stage,cts,cts)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
+	$(call run_stage,grt,grt)
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
+	$(call run_stage,route,route)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/route.odb
+	$(call run_stage,final,final)
+
+# GDS: the final DEF streamed with the cells' layouts by the flow's own
+# KLayout merge. The macro has an abstract only, so its cell stays empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+$(BUILD)/klayout.lyt: $(BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+		--reference-dir $(BUILD) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeregfile_32x46 klayout -zz -rd design_name=ibq -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/gds.log; exit 1; }
+
+# Hand-off views: LEF, netlist, SDC, and a timing model and SPEF for each
+# corner, each corner in a session of its own
+VIEWS_INPUTS := flow/views.tcl flow/corners.tcl flow/platform.tcl $(SDC_FUNC)
+$(BUILD)/views.inputs: FORCE
+	$(call hash_inputs,views,$(VIEWS_INPUTS))
+
+$(BUILD)/views/ibq.lef: $(BUILD)/views.inputs $(BUILD)/final.odb
+	CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -n 20 $(BUILD)/views_fast.log; exit 1; }
+	CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -n 20 $(BUILD)/views_slow.log; exit 1; }
+
+views: $(BUILD)/views/ibq.lef $(BUILD)/final.gds
+
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Sign-off runs
+# The whole configuration in both modes at every corner, from the built
+# layout, with its items recorded in runs/signoff.csv; then the project's own
+# checks of what the command does not measure. Every step runs, and the
+# summary line counts them.
+signoff: $(BUILD)/final.gds $(BUILD)/final.spef
+	@passed=0; failed=0; \
+	for step in signoff-run own-checks; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff step $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff step $$step: failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(BUILD)/final.gds
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out build/signoff --record runs/signoff.csv
+
+# The project's own checks on the final layout
+OWN_CHECKS := scan-flush xcheck check-utilization check-slvt check-clock-skew check-through-bus bus-plan
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "check $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "check $$step: failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-utilization: $(BUILD)/scan.odb $(BUILD)/final.odb
+	CHECK_START_DB=$(BUILD)/scan.odb CHECK_DB=$(BUILD)/final.odb $(OPENROAD) checks/utilization.tcl
+
+check-slvt: $(BUILD)/final.v
+	CHECK_NETLIST=$(BUILD)/final.v $(OPENROAD) checks/slvt_share.tcl
+
+check-clock-skew: $(BUILD)/final.odb $(BUILD)/final.spef
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(OPENROAD) checks/clock_skew.tcl
+
+check-through-bus: $(BUILD)/final.v
+	CHECK_NETLIST=$(BUILD)/final.v $(OPENROAD) checks/through_bus.tcl
+
+bus-plan: $(BUILD)/final.odb
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) checks/bus_plan.tcl
+
+# Each of the project's checks on a bad input, which it must fail
+CASES := build/checks/cases
+check-cases: $(BUILD)/scan.odb $(BUILD)/cts.odb $(NETLIST)
+	@mkdir -p $(CASES)
+	CASE_SOURCE=$(BUILD)/scan.odb CASE_OUTPUT=$(CASES)/utilization_wide_outline.odb \
+		$(OPENROAD) tests/cases/utilization_wide_outline.tcl > $(CASES)/cases.log 2>&1
+	CHECK_START_DB=$(CASES)/utilization_wide_outline.odb $(OPENROAD) checks/utilization.tcl \
+		> $(CASES)/utilization.out 2>&1; test $$? -ne 0 && grep -q '^FAIL  starting utilization' $(CASES)/utilization.out
+	CHECK_NETLIST=tests/cases/slvt_heavy.v $(OPENROAD) checks/slvt_share.tcl > $(CASES)/slvt_share.out 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL  SLVT share' $(CASES)/slvt_share.out
+	CASE_SOURCE=$(BUILD)/cts.odb CASE_OUTPUT=$(CASES)/clock_skew_late_register.odb \
+		$(OPENROAD) tests/cases/clock_skew_late_register.tcl >> $(CASES)/cases.log 2>&1
+	CHECK_DB=$(CASES)/clock_skew_late_register.odb $(OPENROAD) checks/clock_skew.tcl > $(CASES)/clock_skew.out 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL  clk: register skew' $(CASES)/clock_skew.out
+	CASE_SOURCE=$(NETLIST) CASE_OUTPUT=$(CASES)/through_bus_broken.v \
+		$(OPENROAD) tests/cases/through_bus_broken.tcl >> $(CASES)/cases.log 2>&1
+	CHECK_NETLIST=$(CASES)/through_bus_broken.v $(OPENROAD) checks/through_bus.tcl > $(CASES)/through_bus.out 2>&1; \
+		test $$? -ne 0 && grep -q 'after 1 flop,' $(CASES)/through_bus.out
+	! tests/scan/run_scan_flush.sh --work $(CASES)/scan_cut --cut SE:5 $(SCAN_NETLIST)
+	! tests/xcheck/run_xcheck.sh --work $(CASES)/xcheck_bad \
+		--replace rtl/ibq_credit.sv=tests/cases/xcheck_credit_no_reset.sv
+	tclsh tests/cases/bus_plan_cases.tcl
+
 early: $(BUILD)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff-early
 
@@ -89,6 +226,15 @@ bench:
 bench-ci:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
 
+# Scan flush through every chain of the final netlist, and the four-state
+# simulation of the RTL from an unknown start
+SCAN_NETLIST ?= $(BUILD)/final.v
+scan-flush: $(SCAN_NETLIST)
+	tests/scan/run_scan_flush.sh --work $(BUILD)/scan_flush $(SCAN_NETLIST)
+
+xcheck:
+	tests/xcheck/run_xcheck.sh --work build/xcheck
+
 # The cycle model's hand-worked cases
 model-selftest:
 	python3 model/ibq_model.py --selftest
@@ -98,7 +244,7 @@ check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
 # Continuous integration: every step runs, and the summary line counts them.
-CI_STEPS := model-selftest bench-ci place check-floorplan early
+CI_STEPS := model-selftest xcheck bench-ci place check-floorplan early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,0 +1,55 @@
+# Fill, extraction and the final database, netlist and DEF of ibq
+
+source [file dirname [info script]]/corners.tcl
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/route.odb
+read_corner_liberty
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Fill
+# Decaps first, then plain fillers in the gaps that remain.
+set fill_masters {}
+foreach size {10 6 4 2 1} {
+  lappend fill_masters DECAPx${size}_ASAP7_75t_R
+}
+lappend fill_masters FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+filler_placement $fill_masters
+global_connect
+check_placement
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# The netlist leaves out taps, decaps and fillers, which have no function.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $build_dir/final.v
+
+# Extraction at both corners' RC
+# The platform's rules carry one model, which both corners use here; the
+# sign-off run extracts on its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+
+report_clock_slack $build_dir/final_timing.rpt
+report_tns >> $build_dir/final_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> $build_dir/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> $build_dir/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final_timing.rpt
+set util_report_file $build_dir/final_util.rpt
+source $flow_dir/report_util.tcl

@@ -1,0 +1,98 @@
+===========================
+Clock tree runs of ibq
+===========================
+
+The clock tree stage (``flow/cts.tcl``) builds one tree for ``clk`` and one for ``ring_clk``
+from the west-edge pins, gives each macro its own clock buffer on the register tree, delays
+the SC registers on purpose, and repairs setup at SS and hold at FF on placement parasitics
+with clock wires estimated on M5. The runs below decided its present form. Figures are at SS
+unless a line says FF; "slack" is the worst setup slack of ``clk``.
+
+First tree: clock gates on the head loop's loads
+================================================
+
+The first tree was built on the placement of commit a780ddf. Before any repair the worst
+setup slack was -267.2 ps, at the enable of the mark halves' clock gates:
+
+.. code-block:: text
+
+   Startpoint: u_read_side.u_next_half.valid_reg
+   Endpoint: u_read_side.u_head_half.clock_gate_0 (rising clock gating-check end-point)
+     387.5   clock network delay (propagated)      launch, a register
+     197.8   clock network delay (propagated)      capture, the gate's clock pin
+     -59.9   library setup time
+    -267.2   slack (VIOLATED)
+
+A clock gate's enable is due before the gate's own clock edge, which comes one tree depth
+(here about 190 ps) before the registers' edge. The mark halves' load enable is computed by the
+head loop late in the cycle, so it cannot meet that. Synthesis now keeps multiplexers on the
+mark halves' 234 flops instead of a gate (``flow/synth.tcl``, commit 8396b75). After the next
+placement the worst slack before repair was -132.2 ps, at the head loop's own gate, whose
+enable comes from ``slot_ready``; repair buffers that path.
+
+The same first tree put the macros' clock pins on the leaves of the ungated register tree,
+22 to 53 um away. Each macro clock pin loads 25 fF (as much as about fifty flops), and the
+macros were clocked at 616 ps against about 290 ps for the registers. Each macro now has a
+``BUFx8_ASAP7_75t_L`` of its own at its pin edge, fed from the net one level above the nearest
+leaf of the ungated register tree.
+
+Useful skew at the SC registers
+===============================
+
+After the tree the head loop's paths into the SC registers (slot offsets, lengths, tags, pass
+mask) were the worst. Those registers' own paths into X1 have most of a cycle to spare, so the
+stage puts two ``BUFx2_ASAP7_75t_L`` in front of their clock pins on each leaf net (226
+registers on 24 leaf nets). With this, setup repair went from -132.2 ps to -18.3 ps in 743 s;
+the run before, without it, was still at -49.6 ps after 510 iterations when it was stopped. The remaining
+violations of that run lay on ``scan_en`` paths into SE pins, which the flow times (scan_en is
+left free for hold repair) and the functional mode does not.
+
+Hold repair
+===========
+
+At FF with a 15 ps margin, hold repair found 7,425 violating endpoints, inserted 11,956 buffers
+and stopped at its buffer limit (RSZ-0060). An analysis of the tree without repair grouped the
+violations: scan paths from one flop's QN to the next flop's SI (455 endpoints in the
+compaction lanes, worst -73 ps; 128 in the head loop, worst -126 ps, where the delayed SC
+registers capture from undelayed neighbours), inputs into registers clocked after the mean
+arrival from which the port budgets count (256 IN register bits, worst -70 ps; 192 bits of the
+east station, worst -51 ps), and the macros' write pins (about 15 endpoints per bit, worst
+-35 ps). The stage now frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``, barred by the
+platform's ``*xp*`` pattern) for hold repair alone, repairs to a 10 ps margin, and allows
+repair buffers up to 40% of the instances.
+
+Result
+======
+
+``make cts THREADS=8`` on the scripts of this record:
+
+.. code-block:: text
+
+   Clock tree synthesis took 40 s.
+   Found 766 endpoints with setup violations.
+   Setup repair took 765 s.
+   Found 4276 endpoints with hold violations.
+   Inserted 8108 hold buffers.
+   Hold repair took 159 s.
+
+   worst setup slack clk            -1.2 ps
+   worst hold  slack clk             7.4 ps
+   worst setup slack ring_clk     2396.1 ps
+   utilization                     54.6 %  (cells + macros)
+   SLVT                             7.4 %
+
+``checks/clock_skew.tcl`` on the same database (placement parasitics, slow corner):
+
+.. code-block:: text
+
+   clock     sinks       count    min ps   mean ps    max ps  range ps
+   clk       registers    6303     304.9     330.3     354.9      50.0
+   clk       macros         36     353.3     368.3     387.1      33.8
+   clk       skewed        226     365.6     388.6     413.9      48.3
+   ring_clk  registers     120     131.5     137.5     141.6      10.1
+   FAIL  clk: macro clock pins 353.3 to 387.1 ps, at most 56.8 ps from the registers' mean 330.3 ps (at most 50 ps)
+
+The registers' skew is 50 ps on ``clk`` and 10 ps on ``ring_clk``. The macros are clocked 23 to
+57 ps after the registers' mean, over the check's bar of 50 ps: their buffers are fed from a net
+that lies 20 to 50 um from them. The 8,108 hold cells are 12.5% of the instances and raised the
+utilization from 50.2% to 54.6%.
