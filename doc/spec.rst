@@ -1185,11 +1185,23 @@ and repeater spacing are set in the bus plan before RTL freeze.
 Clocking
 ========
 
-Each clock has one tree from its west-edge pin. The ``clk`` tree reaches 6,529 flops, 18 clock
-gates and the 18 macros. The macros' clock pins hang on the register tree, not on a tree of
-their own, so the bank read data and the half registers see the same insertion delay. Clock
-wires are estimated on M5. The ``ring_clk`` tree reaches 120 flops and 5 clock gates near the
-west edge.
+Each clock has one tree from its west-edge pin. The ``clk`` tree reaches 6,529 flops, 32 clock
+gates and the 18 macros; the ``ring_clk`` tree reaches 120 flops and 5 clock gates near the west
+edge. Clock wires are estimated on M5 (19 ohm/um against the platform's 51 ohm/um for clocks)
+and built of LVT buffers, the flavour of the flops.
+
+The macros' clock pins hang on the register tree, not on a tree of their own, so the bank read
+data and the half registers see nearly the same insertion delay. Each macro clock pin loads 25
+fF, as much as about fifty flops, so each macro has a ``BUFx8_ASAP7_75t_L`` of its own at its
+pin edge, driving its ``rclk`` and ``wclk``. The buffer is fed from the net one level above the
+nearest leaf of the ungated register tree, so that it stands in for a leaf buffer. The flow
+takes the macros off the clock net before the tree is built and adds their buffers after it
+(``flow/cts.tcl``).
+
+The SC registers (slot offsets, lengths, tags, the pass mask) are clocked about 58 ps after the
+other registers on purpose. The head loop's longest paths end there, and the SC registers' own
+paths into X1 have most of a cycle to spare. The flow puts two buffers in front of their clock
+pins on each leaf net after the tree is built.
 
 Clock gates are inferred by synthesis (the Yosys ``clockgate`` pass) from the register enables
 into ``ibq_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_L``. The RTL writes plain
@@ -1197,13 +1209,20 @@ enabled registers. Synthesis folds each register's synchronous reset into its en
 pass, so every gated enable includes the domain's reset, and gates only enables that load 4 flops
 or more; a smaller group keeps a multiplexer in front of each flop. The test enable of every gate
 is an OR of ``scan_en`` and ``scan_mode``. Synthesis maps each module on its own, so an enable
-shared by several instances gets a gate in each: at W = 36 there are 39 gates (``make synth``).
+shared by several instances gets a gate in each: at W = 36 there are 37 gates (``make synth``).
 The X1, X2 and OUT registers, whose enable is ``slot_ready``, or no valid slot at OUT, or the
-reset, take 17 of them, one for each X1 and X2 instance and one for OUT. The others serve the two hold registers, the byte halves' data,
-the input register (by ``chk_valid``), each station's data register (by the valid that it
-captures), the SC slot fields, the mark halves and small groups in the credit counter, the
-tail, the injector and the configuration logic. Flops with a reset value and an enable, such as
-the head mask, keep a multiplexer in front of each flop.
+reset, take 17 of them, one for each X1 and X2 instance and one for OUT. The others serve the
+two hold registers, the byte halves' data, the input register (by ``chk_valid``), each station's
+data register (by the valid that it captures), the head loop's registers, and small groups in
+the credit counter, the tail, the injector and the configuration logic. Flops with a reset value
+and an enable, such as the head mask, keep a multiplexer in front of each flop.
+
+The mark halves keep multiplexers, not a gate. Their load enable comes out of the head loop late
+in the cycle, and a gate's enable is due before the gate's own clock edge, which comes one tree
+depth (about 190 ps) before the registers' edge. With a gate the enable check missed by 267 ps
+after a trial tree.
 
 Port budgets count from the mean clock arrival at the registers, so the tree's skew at the port
-registers is part of each budget and is checked at sign-off.
+registers is part of each budget and is checked at sign-off. A register clocked after the mean
+arrival has less hold margin on its input than the budget's zero minimum delay suggests, so the
+input registers get hold cells from repair.

@@ -22,33 +22,35 @@ proc step_time {name start} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $flow_dir/grt_layers.tcl
 
+# The tree's trunk nets carry a double-spacing rule. With it the router,
+# left with a small overflow after its rounds, dropped the rule from one
+# clock net at a time and started its rounds again (GRT-0273), about twelve
+# minutes a net. The rule is taken off every net before routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 66 "Non-default rule taken off $ndr_nets nets."
+
+# The router weighs each net's resistance in its choice of layers. On the
+# routed tree this took the worst setup slack on global-route parasitics from
+# -379.0 to -281.6 ps at the same overflow (473 and 460).
 set start [clock seconds]
 global_route -congestion_iterations 10 -congestion_report_file $build_dir/grt_congestion.rpt \
-  -allow_congestion -verbose
+  -allow_congestion -resistance_aware -verbose
 step_time "Global route" $start
 
-# Repair on global-route parasitics
-set start [clock seconds]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-
-# scan_en stays free and the kit's delay cells serve hold repair, as at the
-# clock tree stage.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_flow_dont_use
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt \
-  -allow_congestion
-step_time "Repair after global route" $start
+# No repair on global-route parasitics
+# repair_design on the incremental global route had not finished its first
+# pass after 20 minutes, so this stage routes the repaired tree as it stands,
+# and the last timing repair is left to an ECO on the routed database.
 
 # Antennas
-set start [clock seconds]
-repair_antennas -iterations 5 -ratio_margin 10
-check_placement
-step_time "Antenna repair" $start
+# The kit has no diode cell (GRT-0246), so antennas are left to the check
+# after detailed routing.
 
 write_db $build_dir/grt.odb
 

@@ -177,3 +177,50 @@ Pictures of this run, scaled down with ImageMagick: ``floorplan.png`` (the floor
 ``place.png`` (stations highlighted yellow, head-loop cells orange) and ``place_congestion.png``
 (the estimate's routing congestion, blue 0% to red 100%). The heat map shows the same hot centre
 as the flat runs.
+
+
+Mark halves without clock gates, stations as fixed arrays
+=========================================================
+
+A trial clock tree on the placement above showed the mark halves' clock gates missing their
+enable check by 267 ps (runs/clock_tree.rst), so synthesis now keeps multiplexers on the mark
+halves (commit 8396b75). The first placement of that netlist stopped in global placement:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing
+   relative to minimum,and the HPWL has significantly worsened.
+   Divergence occured in 1 regions.
+
+The diverging group was a station's region (u_station_west at phi 1.04; u_station_east with
+the regions widened to 16 um; the west one again at phi 1.03). The stations' flops and their
+output inverters are now placed by the script as arrays in the same 12 um boxes, in the order
+of their pins along the edge, and held fixed while the placer runs; they are released for
+legalization and repair. ``make place THREADS=8`` at commit 8396b75:
+
+.. code-block:: text
+
+   worst setup slack clk           -48.8 ps
+   worst setup slack ring_clk     2467.3 ps
+   tns max -2298.53
+   utilization                     50.2 %  (cells + macros)
+   SLVT                            4689     8.4 %
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2        530697   277475     52.29%      546
+   M4        475527   233853     49.18%      675
+   M6        350674   157294     44.85%     1067
+   Total    2810168  1163669     41.41%     2325
+
+The new netlist gave a slightly larger core (213.4 x 86.4 um, 46.0%). The overflow of the
+estimate fell from 5,963 to 2,325 and the total use of the layers from 48.8% to 41.4%. In the
+picture the head loop now sits in the north band and the west channels, above and beside the
+macro block, where the mark decode and the macros' read pins are, and the band under the
+macros is less crowded. Which change moved it, the multiplexers or the fixed stations, was not
+separated. The worst path still ends at the SC registers.
+
+Ten global-route rounds on this placement (not kept, ``global_route -congestion_iterations
+10``) left an overflow of 1,626 with every layer's capacity reduced by 25%, and 217 with 15% on
+the horizontal layers and 25% on the vertical ones; the flow's global route takes the latter
+(``flow/grt_layers.tcl``). Fifty rounds on the earlier placement did not help: with 25% on every
+layer the overflow grew from 5,963 after five rounds to 19,998 after fifty, and with 15% it
+ended at 1,727 after 55 minutes.

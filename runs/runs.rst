@@ -80,3 +80,23 @@ that are not built yet.
      - not run
      - 9,425
      - placement.rst
+   * - Mark halves without clock gates, stations as fixed arrays
+     - 8396b75
+     - placement
+     - -48.8
+     - -2.30
+     - not run
+     - 2,325
+     - not run
+     - 9,261
+     - placement.rst
+   * - Clock trees, useful skew at SC, hold repair with delay cells
+     - c3806b1
+     - clock tree
+     - -1.2
+     - -0.001
+     - +7.4 (FF, 10 ps margin)
+     - 
+     - not run
+     - 10,073
+     - clock_tree.rst
