@@ -19,8 +19,8 @@ registers or macro output pins) through combinational cells to the data inputs o
 its nets are the nets that lie both in the start's fan-out cone and in the end's fan-in cone.
 Buffers and inverters that repair inserts are part of the segment. The check finds the starts
 and ends by instance and pin name in the netlist, so the plan survives resynthesis as long as
-the RTL's register names do. Net counts below are those of the placed block (placement run
-record, section Placement of this landing).
+the RTL's register names do. Net counts below are those of the placed block of commit a780ddf
+(placement run record, section Slot lanes and synthesis by module).
 
 .. list-table:: Buses
    :header-rows: 1
@@ -274,8 +274,8 @@ see a broken bar.
 Measured on the global route of the placed block
 ================================================
 
-No routed database exists yet. The check ran on a global route of the placed block of the
-placement run record (section Placement of this landing), made with the placement stage's
+The check ran first on a global route of the placed block of commit a780ddf (placement run
+record, section Slot lanes and synthesis by module), made with the placement stage's
 estimate settings but without its fanout limit, so the unbuffered clock nets were routed too.
 No constraints were read, so the router treated every net as a signal net. The route took 2 minutes and overflowed by 5,994 (M2 1,584, M3 55, M4 1,696, M5 41,
 M6 2,600, M7 18).

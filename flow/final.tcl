@@ -53,3 +53,14 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final_timing.rpt
 set util_report_file $build_dir/final_util.rpt
 source $flow_dir/report_util.tcl
+
+# Picture of the routed block, without the power grid
+proc save_final_picture {build_dir} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Special Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -name "u_station_*" -type Inst -highlight 1
+  save_image -resolution 0.1 $build_dir/final.png
+}
+gui::show "save_final_picture $build_dir" false

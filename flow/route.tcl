@@ -11,8 +11,12 @@ set_flow_rc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The search is bounded to its first rounds. Unbounded, the router left
+# 5,703 violations after four rounds, 2,249 after six and 1,321 after nine,
+# at five minutes a round on 12 threads, from the global route's overflow of
+# 460, and would have run on for hours.
 set start [clock seconds]
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 \
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 6 \
   -drc_report_iter_step 5 -verbose 1
 utl::info FLW 52 [format "Detailed route took %d s." [expr {[clock seconds] - $start}]]
 
