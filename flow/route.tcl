@@ -20,8 +20,10 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 6 \
   -drc_report_iter_step 5 -verbose 1
 utl::info FLW 52 [format "Detailed route took %d s." [expr {[clock seconds] - $start}]]
 
-write_db $build_dir/route.odb
-
 # Antennas
-# The kit has no diode cell, so violations are only reported here.
-check_antennas -report_file $build_dir/route_antenna.rpt
+# The kit has no diode cell, so violations are only reported here, before the
+# database is written: a failing command after write_db made make delete the
+# checkpoint of a one-hour route.
+check_antennas
+
+write_db $build_dir/route.odb

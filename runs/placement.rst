@@ -173,7 +173,8 @@ loop's own worst path, back into ``head_mask``, has a slack of -14.9 ps. ``signo
 signoff/ibq.toml --early build/ibq/synth.v`` on this synthesis gives PARTIAL with lock,
 constrained, exceptions and sdc passing.
 
-Pictures of this run, scaled down with ImageMagick: ``floorplan.png`` (the floorplan stage),
+Pictures of the run of commit a780ddf were committed with it; they are now replaced by those of
+the run of commit 8396b75 below. Pictures, scaled down with ImageMagick: ``floorplan.png`` (the floorplan stage),
 ``place.png`` (stations highlighted yellow, head-loop cells orange) and ``place_congestion.png``
 (the estimate's routing congestion, blue 0% to red 100%). The heat map shows the same hot centre
 as the flat runs.
@@ -216,7 +217,9 @@ estimate fell from 5,963 to 2,325 and the total use of the layers from 48.8% to 
 picture the head loop now sits in the north band and the west channels, above and beside the
 macro block, where the mark decode and the macros' read pins are, and the band under the
 macros is less crowded. Which change moved it, the multiplexers or the fixed stations, was not
-separated. The worst path still ends at the SC registers.
+separated. The worst path still ends at the SC registers. The pictures ``floorplan.png``,
+``place.png`` and ``place_congestion.png`` are this run's (``make place THREADS=8``, commit
+8396b75, scaled to 900 pixels with ImageMagick).
 
 Ten global-route rounds on this placement (not kept, ``global_route -congestion_iterations
 10``) left an overflow of 1,626 with every layer's capacity reduced by 25%, and 217 with 15% on

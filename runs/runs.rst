@@ -3,9 +3,10 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS (worst setup slack and total negative
-slack of ``clk``, ideal clocks before the tree); overflow is the global-route estimate after
-placement; area is standard cells plus macros. Hold, DRC and routed figures come with the stages
-that are not built yet.
+slack of ``clk``): ideal clocks and placement parasitics before the tree, propagated clocks
+after it, global-route parasitics where the row says so. Hold is at FF. Overflow is that of the
+global route of the row's stage (after placement, the stage's estimate). DRC is the detailed
+router's count of violations. Area is standard cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,23 @@ that are not built yet.
      - not run
      - 10,073
      - clock_tree.rst
+   * - Global route, resistance-aware, no repair
+     - c9578cb
+     - global route
+     - -281.6 (GR parasitics)
+     - -97.9
+     - -29.1 (FF)
+     - 460
+     - not run
+     - 10,073
+     - routing.rst
+   * - Detailed route, six rounds
+     - ebd8e61
+     - detailed route (database lost)
+     - 
+     - 
+     - 
+     - 
+     - 1,793 (router's count)
+     - 
+     - routing.rst

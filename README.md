@@ -9,29 +9,32 @@ configuration ring sets the slot limit and reads the error count, and the branch
 resolved-branch bus passes through in exactly two cycles. The block is built flat in ASAP7 for
 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Placement: macros in two tiers at the centre, stations at the east and west ends (yellow), head-loop registers (orange)](runs/place.png)
+![Placement: macros in two tiers at the centre, stations at the east and west ends (yellow), head-loop cells (orange)](runs/place.png)
 
-The block is **not signed off**. It is placed; clock trees, routing and the full sign-off run are
-the next stages (see Status).
+The block is **not signed off**. It is placed, its clock trees are built and it has been routed
+globally and in detail, but the detailed route's database was lost to a failed report and no
+final database, GDS or whole sign-off run exists yet (see Status).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, setup uncertainty 40 ps | worst setup slack -41.8 ps after placement, ideal clocks (within the 62.5 ps, 5% of the period, allowed before the tree; not signed off) | `make place`, commit a780ddf ([record](runs/placement.rst)) |
-| Ring clock | 200 MHz, asynchronous | worst setup slack +2,487.8 ps after placement | same run |
+| Core clock | 800 MHz at SS, setup uncertainty 40 ps | -1.2 ps after the tree (placement parasitics); -281.6 ps on global-route parasitics without repair; not signed off | `make cts`, commit c3806b1 ([record](runs/clock_tree.rst)); `make grt`, commit c9578cb ([record](runs/routing.rst)) |
+| Hold at FF | 10 ps uncertainty | +7.4 ps after the tree with a 10 ps repair margin; -29.1 ps on global-route parasitics | same runs |
+| Ring clock | 200 MHz, asynchronous | +2,396.1 ps after the tree | `make cts`, commit c3806b1 |
 | Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.795 (RTL) | `signoff run signoff/ibq.toml --only lock,design,bench`, commit e057bd7 |
 | Chunk latency, empty queue | at most 9 cycles | 8 (RTL) | same run |
-| Through bus | exactly 2 cycles | 2 (RTL) | same run |
-| Cells | about 50,000 | 47,006 at synthesis, 57,500 after placement | `make synth` and `make place`, commit a780ddf ([window study](runs/window_study.rst)) |
-| Outline | about 2.5:1 at 46% starting utilization | 212.1 x 86.4 um core, 2.46:1, 46.0% | `make check-floorplan`, commit a780ddf |
-| SLVT share | at most 28% of cells | 10.0% of cells after placement | `make place`, commit a780ddf |
-| Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most | `make check-floorplan` |
-| Signal routing | M1 to M7 | global-route estimate after placement: overflow 5,963, on M2, M4 and M6 | `make place`, commit a780ddf |
+| Through bus | exactly 2 cycles | 2 (RTL); two flops on every bit of the netlist after the tree (`checks/through_bus.tcl`) | same run |
+| Cells | about 50,000 | 47,518 at synthesis, 64,867 after the tree (8,108 of them hold cells) | `make synth`, commit 8396b75; `make cts`, commit c3806b1 |
+| Outline | about 2.5:1 at 46% starting utilization | 213.4 x 86.4 um core, 2.47:1, 46.0%; 54.6% after the tree | `make check-floorplan`, commit 8396b75 |
+| SLVT share | at most 28% of cells | 7.4% of cells after the tree | `checks/slvt_share.tcl` on the tree's netlist |
+| Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most; every chain flushes on the netlist of the placement of commit a780ddf | `make check-floorplan`; `tests/scan/run_scan_flush.sh` |
+| Clock skew | (own bar: 100 ps, macros within 50 ps) | registers 50 ps on clk, 10 ps on ring_clk; macros 23 to 57 ps after the registers' mean | `checks/clock_skew.tcl` on the tree, commit c3806b1 |
+| Signal routing | M1 to M7 | global route overflow 460; detailed route 1,793 violations after six rounds | `make grt`, `make route`, commit ebd8e61 |
 | Static IR drop | within 3% per rail | not run yet | |
-| Hold at FF, port budgets after the tree, routed timing | sign-off | not run yet | |
 
-Bench figures are from the RTL; the gate-level runs come with the full sign-off run.
+Bench figures are from the RTL; the sign-off tool's gate-level runs pass on the synthesized and
+the placed netlists (`--only gatesim` on the placed database).
 
 ## Layout of the repository
 
@@ -40,24 +43,31 @@ Bench figures are from the RTL; the gate-level runs come with the full sign-off 
 | `rtl/` | SystemVerilog, one module per file; top `ibq` |
 | `tb/` | the top-level bench `ibq_tb` and its reference model, and the macro's behavioural model |
 | `tests/unit/` | unit benches of the read side, the compaction network and the periphery |
+| `tests/scan/`, `tests/xcheck/` | the scan flush of a gate-level netlist and the four-state simulation of the RTL |
+| `tests/cases/` | bad inputs that each of the project's own checks must fail |
 | `model/` | the cycle model of the read side (`python3 model/ibq_model.py --table`) |
 | `constraints/` | SDC by mode: `ibq_func.sdc`, `ibq_shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `checks/` | the project's own measurements on the layout: utilization, SLVT share, clock skew, through bus, bus plan |
 | `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, bus plan |
 | `runs/` | run records, pictures and report excerpts |
 
 ## Building
 
-Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus, the ASAP7 platform of
+Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, `jq`, and the project's sign-off tool `signoff`, which
 the project needs for every check of its function, timing and layout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the cycle model's self-test, the bench with coverage, mutants and the throughput goals, synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage, mutants and the throughput goals, synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
-| `make place` | floorplan through placement, a checkpoint per stage under `build/ibq/` |
+| `make place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
+| `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
+| `make views` | hand-off views: LEF, netlist, SDC, and a timing model and SPEF at SS and at FF |
+| `make signoff` | the whole flow, `signoff run signoff/ibq.toml --record runs/signoff.csv`, then the project's own checks (`make own-checks`) |
+| `make check-cases` | each of the project's own checks on a bad input, which it must fail |
 | `make bench` | `signoff run signoff/ibq.toml --only lock,design,bench` |
 | `make early` | `signoff run signoff/ibq.toml --early build/ibq/place.odb` |
 
@@ -66,31 +76,40 @@ count of every tool.
 
 ## Status
 
-The RTL, the bench and the flow through placement are in place, and CI runs all of them. The
-bench passes every run on the RTL, with 30 of 30 and 20 of 20 mutants caught and 99.7% of lines
-and 99.4% of branches covered. `signoff --early` passes on the placed database in both modes.
+The RTL, the bench and the flow through placement run in CI. The bench passes every run on the
+RTL, with 30 of 30 and 20 of 20 mutants caught and 99.7% of lines and 99.4% of branches
+covered. On the placed database `signoff --early` passes, and the sign-off tool's gatesim,
+equiv, rtl, structure, crossings, macros, grid and placement checks pass. The clock tree, global
+route and detailed route stages run; the final, GDS, view and sign-off targets are written but
+have not run to the end yet. The RTL is not frozen: the routed timing may still call for RTL
+changes.
 
 Open items, each with its figure in `signoff/pending` or in the run records:
 
-- Setup timing after placement is -41.8 ps at SS with ideal clocks, inside the 5% of the
-  period allowed before the tree, but not met. Every violating path is in the head loop; the
-  worst end at the SC registers' slot offsets and lengths, and the loop back to the head is
-  -14.9 ps.
-- The global-route estimate overflows by 5,963 on the horizontal layers, in the centre of the
-  width, where the compaction network gathers each slot's bytes from the whole window ring.
-- Clock trees, routing, GDS, the gate-level runs and the full sign-off run have not been made.
+- Timing on global-route parasitics misses by 281.6 ps (TNS -97.9 ns). Long nets detoured round
+  the congested centre are driven by cells sized for short wires, and repair on global-route
+  parasitics did not finish its first pass in 20 minutes ([routing record](runs/routing.rst)).
+- The detailed route leaves 1,793 violations after six rounds and falls by under 10% a round
+  after that; its database was lost to a failed report after the route.
+- The head loop and the compaction network spread across the width, which loads the horizontal
+  layers at the centre (the global route's overflow is 460, mostly M6 and M4).
+- Every planned bus misses its layer bar on the global route, and the bank reads', window's and
+  slots' registers are mostly outside their planned areas ([bus plan](doc/bus_plan.rst)).
+- The macros are clocked up to 57 ps after the registers' mean, over the project's 50 ps bar.
+- No final database, GDS, IR drop, DRC, LVS or whole sign-off run yet.
 - The locked throughput goal is the 32-byte window's 6.5; the chosen 36-byte window's bound of
   7.25 is added by the sign-off configuration.
 
 Known weaknesses, not yet answered by a test or a run:
 
-- The RTL assertion `a_pending_range` in `ibq_bank_read` can fire from random initial values
-  before the reset synchronizer holds the reset (seen with Verilator's random start).
-- The four-state simulation in which no control output is unknown after reset, and the scan
-  flush through every chain, are not written yet; Icarus cannot parse some of the RTL's
-  concurrent assertions.
+- The RTL assertion `a_pending_range` in `ibq_bank_read` can fire before the reset
+  synchronizer holds the reset (seen with Verilator's random start, and at the first two core
+  edges in the four-state run); it never fires after reset.
+- The four-state check runs one seed, one ring clock phase and one reset order; Icarus does not
+  evaluate the RTL's concurrent assertions there, and treats an unknown `if` condition as false.
+- The scan flush checks shift with zero-delay cells only, not capture or shift timing.
 - The bench runs only the 36-byte window and one phase of the ring clock against the core clock.
 - Stuck bits in the end-mark count for the next chunk are caught in 3 of 16 hand-made copies
   (none is in the current mutant draw).
-- The configuration crossing's synchronizers have no `[[crossing]]` entries yet.
-- CI took 28 minutes in a fresh clone, over its 20-minute aim, mostly in global placement.
+- CI took 26 minutes in a fresh clone (at 3 threads beside a routing run), over its 20-minute
+  aim, mostly in global placement.
