@@ -35,7 +35,7 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/report_util.tcl flow/pl
 LATE_INPUTS := flow/corners.tcl flow/platform.tcl flow/report_util.tcl $(SDC_FUNC)
 CTS_INPUTS := flow/cts.tcl $(LATE_INPUTS)
 GRT_INPUTS := flow/grt.tcl flow/grt_layers.tcl $(LATE_INPUTS)
-ROUTE_INPUTS := flow/route.tcl $(LATE_INPUTS)
+ROUTE_INPUTS := flow/route.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 FINAL_INPUTS := flow/final.tcl $(LATE_INPUTS)
 
 define hash_inputs

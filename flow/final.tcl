@@ -10,12 +10,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 # Fill
-# Decaps first, then plain fillers in the gaps that remain.
+# Decaps first, then plain fillers in the gaps that remain. The filler takes
+# each gap's threshold flavour from its neighbours, so every flavour that the
+# block uses has its own set (DPL-0050 otherwise).
 set fill_masters {}
-foreach size {10 6 4 2 1} {
-  lappend fill_masters DECAPx${size}_ASAP7_75t_R
+foreach flavour $threshold_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-lappend fill_masters FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 filler_placement $fill_masters
 global_connect
 check_placement

@@ -41,19 +41,25 @@ set scan_flop_growth [expr {[master_area_um2 [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_allowance [expr {$plain_flops * $scan_flop_growth}]
 
 # Outline
-# Height is a multiple of 2.16 um (eight rows, and 45 M4 tracks, so that macro
-# pins sit on tracks); width a multiple of 0.432 um (eight sites, nine M5 tracks).
+# The outline was sized at 46% starting utilization (cells of the synthesized
+# netlist, the scan flops' growth and the macros over the core) and is fixed
+# from the RTL freeze on: core 213.408 x 86.400 um, 2.47:1. Height is a
+# multiple of 2.16 um (eight rows, and 45 M4 tracks, so that macro pins sit on
+# tracks); width a multiple of 0.432 um (eight sites, nine M5 tracks). The
+# utilization that the netlist gives in it is reported, and a netlist that
+# moves it more than a point from 46% stops the stage.
 set utilization 0.46
-set aspect_ratio 2.5
 set margin 2.16
 set row_grid 2.16
-set column_grid 0.432
-
-set core_area_target [expr {($cell_area + $scan_allowance + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area_target / $aspect_ratio) / $row_grid) * $row_grid}]
-set core_width [expr {round($core_area_target / $core_height / $column_grid) * $column_grid}]
+set core_width 213.408
+set core_height 86.400
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set start_utilization [expr {($cell_area + $scan_allowance + $macro_area) / ($core_width * $core_height)}]
+if {abs($start_utilization - $utilization) > 0.01} {
+  utl::error FLW 11 [format "Starting utilization %.1f%% is more than a point from the planned %.0f%%." \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

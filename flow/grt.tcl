@@ -1,4 +1,4 @@
-# Global routing of ibq, repair on its parasitics and antenna repair
+# Global routing of ibq and repair on its parasitics
 
 source [file dirname [info script]]/corners.tcl
 set flow_dir [file dirname [info script]]
@@ -43,14 +43,42 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/grt_co
   -allow_congestion -resistance_aware -verbose
 step_time "Global route" $start
 
-# No repair on global-route parasitics
-# repair_design on the incremental global route had not finished its first
-# pass after 20 minutes, so this stage routes the repaired tree as it stands,
-# and the last timing repair is left to an ECO on the routed database.
+# Repair on global-route parasitics
+# Long nets detoured round the congested centre are driven by cells sized for
+# the placement estimate. repair_design buffers the nets whose slew the route
+# breaks, then repair_timing works on setup with scan_en held at 0, as the
+# functional mode holds it (left free, the scan enable's tree took the repair's
+# first passes at the 1.25 ns period). The setup repair is bounded to 1,200
+# moves and to the worst 30% of the failing endpoints, about 35 minutes on
+# this block. Hold is repaired last with scan_en free, so that the shift paths
+# keep their hold buffers.
+set start [clock seconds]
+estimate_parasitics -global_routing
+repair_design
+step_time "Design repair" $start
 
-# Antennas
-# The kit has no diode cell (GRT-0246), so antennas are left to the check
-# after detailed routing.
+set start [clock seconds]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 30 \
+  -max_iterations 1200 -verbose
+step_time "Setup repair" $start
+
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_flow_dont_use
+step_time "Hold repair" $start
+
+# The repaired cells are legalized here, and the route stage routes the whole
+# block again. Rerouting only the moved nets (global_route -end_incremental)
+# ran over 25 minutes without ending, since the router also works on the
+# overflow that the first route left.
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+step_time "Detailed placement" $start
 
 write_db $build_dir/grt.odb
 

@@ -9,7 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_flow_rc
 
+# Global route of the repaired and legalized block, with the global-route
+# stage's layers and adjustments
 set_routing_layers -signal M2-M7 -clock M4-M7
+source [file dirname [info script]]/grt_layers.tcl
+set start [clock seconds]
+global_route -congestion_iterations 10 -congestion_report_file $build_dir/route_congestion.rpt \
+  -allow_congestion -resistance_aware -verbose
+utl::info FLW 52 [format "Global route took %d s." [expr {[clock seconds] - $start}]]
 
 # The search is bounded to its first rounds. Unbounded, the router left
 # 5,703 violations after four rounds, 2,249 after six and 1,321 after nine,

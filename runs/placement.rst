@@ -227,3 +227,31 @@ the horizontal layers and 25% on the vertical ones; the flow's global route take
 (``flow/grt_layers.tcl``). Fifty rounds on the earlier placement did not help: with 25% on every
 layer the overflow grew from 5,963 after five rounds to 19,998 after fifty, and with 15% it
 ended at 1,727 after 55 minutes.
+
+
+Head loop in an east region (not kept)
+======================================
+
+On the placement above, the global route's worst path (runs/routing.rst) crosses the width
+twice: from the mark halves at x = 176 um to loop logic at x = 20 um and back to the head mask
+at x = 133 um. Of the loop's 13,926 cells, 6,241 lay west of x = 60 um and north of y = 40 um,
+while its registers (head, both mark halves) sat between x = 127 and 189 um. The congestion map
+shows the 50 um at the east end at 40 to 60%, against 80 to 100% at the centre.
+
+A trial placed every cell of the loop and the mark halves (16,559 cells, 1,830 um2) in an
+inclusive region of two boxes: the strip east of the macro block, from 13 um above the core's
+south edge to its north edge, and the north band over the block's east 53 um (together
+3,076 um2). This was a scratch copy of ``flow/place.tcl`` with the region added, run at four
+threads; it is not committed. The placer took the region as the bounding box of its two boxes:
+
+.. code-block:: text
+
+   [INFO GPL-0014] Region name: u_head_loop.
+   [INFO GPL-0015] Region area:                  6257.203 um^2
+   [ERROR DPL-0017] cannot place instance u_read_side.u_head_loop._16815_.
+
+Global placement spread the loop over 6,257 um2, part of it over the macros, and the
+legalizer, which keeps to the two boxes, could not place the cells left outside them. A region
+of one box that holds the loop at the east end takes the east station's input buffers, the
+north pins of bytes 28 to 31 and the output registers of slot 7 away from their pins, since no
+other cell may stand in a region. That trial was not run in this session.
