@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST SDC_FUNC THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn scan place cts grt route final gds check-floorplan early bench bench-ci \
+.PHONY: all synth floorplan pdn scan place cts grt route eco final gds check-floorplan early bench bench-ci \
 	model-selftest ci signoff signoff-run own-checks scan-flush xcheck views \
 	check-utilization check-slvt check-clock-skew check-through-bus bus-plan check-cases clean
 all: gds
@@ -36,6 +36,7 @@ LATE_INPUTS := flow/corners.tcl flow/platform.tcl flow/report_util.tcl $(SDC_FUN
 CTS_INPUTS := flow/cts.tcl $(LATE_INPUTS)
 GRT_INPUTS := flow/grt.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 ROUTE_INPUTS := flow/route.tcl flow/grt_layers.tcl $(LATE_INPUTS)
+ECO_INPUTS := flow/eco.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 FINAL_INPUTS := flow/final.tcl $(LATE_INPUTS)
 
 define hash_inputs
@@ -77,6 +78,9 @@ $(BUILD)/grt.inputs: FORCE
 $(BUILD)/route.inputs: FORCE
 	$(call hash_inputs,route,$(ROUTE_INPUTS))
 
+$(BUILD)/eco.inputs: FORCE
+	$(call hash_inputs,eco,$(ECO_INPUTS))
+
 $(BUILD)/final.inputs: FORCE
 	$(call hash_inputs,final,$(FINAL_INPUTS))
 
@@ -100,6 +104,12 @@ $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
 	$(call run_stage,route,route)
+
+# The ECO stage repairs the routed block on its extracted parasitics. Its
+# detailed route does not converge yet (runs/routing.rst), so the final stage
+# still reads the detailed route's database.
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb
+	$(call run_stage,eco,eco)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/route.odb
 	$(call run_stage,final,final)
@@ -141,6 +151,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -162,7 +173,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.spef
 	test $$failed -eq 0
 
 signoff-run: $(BUILD)/final.gds
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out build/signoff --record runs/signoff.csv
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out build/signoff --record
 
 # The project's own checks on the final layout
 OWN_CHECKS := scan-flush xcheck check-utilization check-slvt check-clock-skew check-through-bus bus-plan
