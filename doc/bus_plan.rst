@@ -439,11 +439,56 @@ its range, but with no bus held it left 31,418 nets with overflow after its last
 not pursued.
 
 
+Measured on the routed block
+============================
+
+``make bus-plan`` ran the check on the final database of the whole sign-off run (runs of the
+scripts of commit 81a817c, routing record, sections Detailed route of the repaired block and
+Whole sign-off run). It read the detailed routes of 67,501 nets; no bus net was left without a
+route. The flow holds no bus to its layers.
+
+.. list-table:: Bus plan check on the routed block
+   :header-rows: 1
+   :widths: 14 18 24 44
+
+   * - Bus
+     - Long nets
+     - On planned layers (bar 75%)
+     - Stations
+   * - Chunk write
+     - 463
+     - 59.0%
+     - IN: 339 of 339 in the north band
+   * - Bank reads
+     - 431
+     - 63.1%; 5.4% of all length over the macros (limit 10%)
+     - hold registers 228 of 704 in their channels, byte half data 205 of 512 and error
+       flags 24 of 64 under their slices, mark halves 14 of 234 at the centre
+   * - Window
+     - 1,623
+     - 63.1%
+     - loop and SC registers 40 of 261 at the centre; X1 1,399 of 1,721 in the compaction
+       and output bands
+   * - Slots
+     - 163
+     - 22.5%
+     - X2 1,064 of 1,081 in the compaction and output bands; OUT 888 of 1,080 in the output
+       band
+   * - Through bus
+     - 488
+     - 20.0% on M6
+     - S1 and S2 193 of 193 each in their regions
+
+The routed block misses the plan as the global route did, with 13 misses. Exit criterion 3 of
+the requirements (each planned bus routed on its layers with its stations) is not met.
+
+
 Open points
 ===========
 
-- No bus meets its layer bar on the global route of the placed block, and only the through
-  bus and the chunk write have their stations in place. The check fails with 13 misses.
+- No bus meets its layer bar on the global route of the placed block or on the routed block,
+  and only the through bus and the chunk write have their stations in place. The check fails
+  with 13 misses.
 - The plan's layers for the chunk write and the slots can be held at a cost of 3,104 in global
   route overflow. Holding the window (total overflow 19,709) or the through bus (24,216) is
   far from routable on this placement: the window puts 140 mm of long nets on M4 to M6, and the
@@ -452,7 +497,5 @@ Open points
 - The mark halves, the head loop and the byte halves are not placed where the plan puts them.
   Placement holds only S1 and S2 to regions. The placement record's trial of a centre region
   for the loop tripled the overflow.
-- The check has run on global-route guides and on drawn wires only. The wire reading has not
-  yet met a detailed route.
-- The check is run by hand. The Makefile has no target for it, and the flow has no route stage
-  that holds a bus to its layers.
+- The check runs as ``make bus-plan`` on the final database, and in ``make signoff``. The flow
+  has no route stage that holds a bus to its layers.

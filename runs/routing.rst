@@ -85,3 +85,106 @@ What the runs say
 - Both point back to the head loop's and the compaction network's spread across the width
   (placement run record): the next work is a placement that keeps them compact, and a working
   repair on global-route parasitics.
+
+
+Repair on global-route parasitics
+=================================
+
+The earlier attempt ran ``repair_design`` inside ``global_route -start_incremental``. Run the
+other way round, as the stock flow does (``repair_design`` right after ``estimate_parasitics
+-global_routing``, the resizer routing its own new nets), it took 265 s and gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 192 slew violations.
+   [INFO RSZ-0038] Inserted 310 buffers in 192 nets.
+   after global route       worst setup -281.6 ps
+   after repair_design      worst setup -211.9 ps   hold -39.3 ps
+
+What stalled the earlier attempt was the incremental reroute of the cells moved by
+legalization (``global_route -end_incremental`` with its default rounds): in a scratch run it
+had not ended after 25 minutes, since the router went on working on the overflow of the whole
+block. ``flow/grt.tcl`` therefore legalizes after the repairs and leaves the route to the next
+stage, which routes the whole block again (6 min 24 s) before the detailed route.
+
+A first setup repair with ``scan_en`` free spent its passes on the scan enable's tree at the
+functional period (1,601 failing endpoints, the worst one a scan-enable pin). The stage now holds
+``scan_en`` at 0 for setup, as the functional mode does, and frees it for hold, so that the
+shift paths keep their hold buffers. Figures of ``make grt THREADS=5`` (scripts of commit
+81a817c), on global-route parasitics with ``scan_en`` at 0:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 532 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 159 out of 532 (30.00%) violating endpoints...
+   [INFO RSZ-0040] Inserted 148 buffers.
+   [INFO RSZ-0051] Resized 2544 instances: 438 up, 0 up match, 0 down, 2106 VT
+   [INFO FLW-0052] Setup repair took 1720 s.
+   [INFO RSZ-0046] Found 896 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 166 hold buffers.
+   [INFO FLW-0052] Hold repair took 628 s.
+
+   worst setup slack clk           -75.4 ps
+   worst hold  slack clk            10.0 ps
+   tns max -3938.80
+
+The setup repair stopped improving the worst slack at -86.2 ps after about 700 of its 1,200
+moves; the figures above are estimated after legalization on the routes from before it. The
+SLVT share rose to 10.4% of the cells. The worst path is still the head loop's.
+
+
+Detailed route of the repaired block
+====================================
+
+``make route THREADS=12`` (scripts of commit 81a817c) routed the repaired block globally again
+(overflow 528: M2 66, M3 2, M4 134, M5 1, M6 325) and then in detail, bounded to seven rounds
+as before:
+
+.. code-block:: text
+
+   round          0       1       2      3      4      5      6
+   violations  55,421  20,896  19,691  5,143  2,959  2,064  1,820
+   [INFO FLW-0052] Detailed route took 4552 s.
+   [INFO ANT-0002] Found 0 net violations.
+   M2 145595  M3 185315  M4 160479  M5 88382  M6 99329  M7 34264 um, 1,011,372 vias
+
+The counts follow those of the unrepaired block round for round. The violations that remain lie
+where the global route overflowed, at the centre of the width.
+
+On the extracted parasitics of this route (RCX with the platform's rules, read for each
+corner) the worst setup slack is -217.9 ps, TNS -32.45 ns, and the worst hold slack -14.7 ps.
+The global-route estimate of -75.4 ps was 142 ps too hopeful: the route stage's new global
+route and the detailed router's detours lengthen the loop's nets again. On the worst path
+a ``BUFx6f`` drives 43.8 fF, and the ``NOR3x2`` behind it takes 173 ps at 112 ps of slew.
+
+
+ECO on the routed database (not converged)
+==========================================
+
+``flow/eco.tcl`` repairs the routed block on its extracted parasitics: it buffers the 24
+``scan_out`` ports and the ``scan_mode`` port (both unbuffered since placement, see the sign-off
+run below), runs ``repair_design``, a bounded setup repair with ``scan_en`` at 0 and a hold
+repair, legalizes, takes the wires off the nets of new, moved and resized cells, and routes
+again. ``make eco THREADS=12`` on the route above:
+
+.. code-block:: text
+
+   [INFO FLW-0080] Routed: setup -217.9 ps, TNS -32.45 ns, hold -14.7 ps
+   [INFO FLW-0083] 24 scan outputs buffered.
+   [INFO RSZ-0038] Inserted 85 buffers in 162 nets.
+   [INFO FLW-0080] Setup repair: setup -75.7 ps, TNS -6.44 ns, hold -14.7 ps
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   [INFO FLW-0080] Hold repair: setup -75.7 ps, TNS -6.44 ns, hold 5.1 ps
+   [INFO FLW-0081] 935 nets touched by the repair, 755 wires taken off.
+
+The repairs took 8 minutes. A first run took the wires off 46,651 nets: the legalizer set every
+cell to its row's orientation and undid the 26,726 mirrorings of the global-route stage.
+Setting the orientation back after it moved cells off their rows (372) and into overlaps
+(13,557); the stage now locks the cells that stand as routed while the legalizer runs. The
+detailed route that follows did not converge: its first round counted 1,484,313 violations
+at 30% of the die, and the run was stopped after 8 minutes at 50% of that round. The cause is
+not found yet. The final stage therefore reads the detailed route's database, and the ECO's
+repairs are not in the sign-off run below.
+
+The final stage, the GDS and the whole sign-off run on this route are recorded in
+``runs/signoff.rst``.

@@ -121,3 +121,33 @@ router's count of violations. Area is standard cells plus macros.
      - 1,793 (router's count)
      - 
      - routing.rst
+   * - Global route with repair on its parasitics
+     - 81a817c
+     - global route
+     - -75.4 (GR parasitics)
+     - -3.94
+     - +10.0 (FF)
+     - 460
+     - not run
+     - 10,273
+     - routing.rst
+   * - Detailed route of the repaired block, final, GDS, whole sign-off run
+     - 81a817c
+     - sign-off
+     - -217.9 (extracted)
+     - -32.4
+     - -14.7 (FF)
+     - 528
+     - 1,820 (router's count)
+     - 10,273
+     - routing.rst
+   * - ECO on the routed database
+     - 4fcf1b6
+     - ECO, stopped in its detailed route
+     - -75.7 (extracted, before the route)
+     - -6.44
+     - +5.1 (FF)
+     - 
+     - 1,484,313 at 30% of its first round
+     - 
+     - routing.rst

@@ -1,0 +1,147 @@
+======================
+Whole sign-off run
+======================
+
+The first whole run of ``signoff run signoff/ibq.toml`` on the routed block, in both modes
+(``func``, ``shift``) at SS, TT and FF. The flow scripts are those of commit 81a817c: the
+detailed route of the repaired block (routing record), then ``flow/final.tcl`` (fill,
+extraction, final database, netlist and DEF) and the GDS. ``make signoff THREADS=8`` built the
+final stages and ran the project's own checks; its sign-off step stopped on a wrong argument,
+and was run again as ``make signoff-run THREADS=12`` with the record flag of commit 4fcf1b6
+(``--record``, which wrote ``runs/signoff.csv``). The whole run took 10 minutes at 12 threads. A final
+database made by the same script from the same route in a scratch folder, run through the same
+checks at three threads with the earlier pending list, gave the same figures in 25 minutes.
+
+Verdict and checks
+==================
+
+.. code-block:: text
+
+   SIGNOFF OPEN ibq (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item is open under a row of ``signoff/pending``. The report's lines, cut at 160
+characters, with the pending reasons and the run folder's paths left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 28 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  macros       7 of 7 items passed, 37 s
+   PASS  size         2 of 2 items passed, 43 s
+           note: the design has 43589 of the 100000 cells planned
+   PASS  bench        15 of 15 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  coverage     3 of 3 items passed, 98 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  crossings    5 of 5 items passed, 100 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 114 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 19 more
+   PASS  parasitics   3 of 3 items passed, 214 s
+   OPEN  electrical   6 of 13 items passed, 215 s
+           fail slew/func/SS: 756 pins over; worst u_station_east._388_/B 1.206 ns (at most 0.32), u_credit._125_/B 1.203 ns (at most 0.32)
+           fail slew/func/TT: 422 pins over; worst u_station_east._388_/B 1.158 ns (at most 0.32), u_credit._125_/B 1.155 ns (at most 0.32)
+           fail slew/func/FF: 409 pins over; worst u_station_east._388_/B 1.152 ns (at most 0.32), u_credit._125_/B 1.148 ns (at most 0.32)
+           fail slew/shift/SS: 756 pins over; worst u_station_east._388_/B 1.206 ns (at most 0.32), u_credit._125_/B 1.203 ns (at most 0.32)
+           fail slew/shift/TT: 422 pins over; worst u_station_east._388_/B 1.158 ns (at most 0.32), u_credit._125_/B 1.155 ns (at most 0.32)
+           fail slew/shift/FF: 409 pins over; worst u_station_east._388_/B 1.152 ns (at most 0.32), u_credit._125_/B 1.148 ns (at most 0.32)
+           fail port_buffers: 24 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 19 more
+           note: neither Liberty nor the SDC limits fanout
+   OPEN  slack        31 of 36 items passed, 217 s
+           fail setup/func/SS: -0.21794 ns (at least 0), u_read_side.u_next_half.end_mark[17]_reg/QN to u_read_side.u_head_loop.sc_slot_off[42]_reg/D; 467 of 14379
+           fail hold/func/TT: -0.005965 ns (at least 0), u_compact.g_slot[1].u_x1.x1_valid_reg/QN to u_read_side.u_head_loop.sc_slot_off[9]_reg/SI; 10 of 14343 end
+           fail hold/func/FF: -0.014723 ns (at least 0), u_cfg_core.slot_limit[0]_reg/QN to u_read_side.u_head_loop.sc_slot_off[7]_reg/SI; 34 of 14343 endpoints mi
+           fail hold/shift/TT: -0.005965 ns (at least 0), u_compact.g_slot[1].u_x1.x1_valid_reg/QN to u_read_side.u_head_loop.sc_slot_off[9]_reg/SI; 10 of 14343 en
+           fail hold/shift/FF: -0.014723 ns (at least 0), u_cfg_core.slot_limit[0]_reg/QN to u_read_side.u_head_loop.sc_slot_off[7]_reg/SI; 34 of 14343 endpoints m
+           note: paths that touch fakeregfile_32x46 are estimates: the timing views are typical only
+           note: the worst paths are in build/signoff/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  corners      11 of 11 items passed, 218 s
+           note: one set of RC rules serves the slow and the fast corner
+   OPEN  lvs          6 of 7 items passed, 248 s
+           fail shorts: 144 shorts: VDD to VSS to chk_data[42] to chk_data[46], chk_data[44] to net13837, chk_start[4] to net15494 to net27662, chk_start[5] to net
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_32x46
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  rtl          7 of 7 items passed, 272 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 19 more
+           note: not a full proof: 2 of 23163 compare points rest on 20000 random cycles (u_read_side.u_head_loop.sc_slot_valid[3], u_read_side.u_head_loop.sc_slot
+   PASS  gatesim      22 of 22 items passed, 304 s
+   PASS  power        4 of 4 items passed, 371 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeregfile_32x46 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  mutants      2 of 2 items passed, 407 s
+   OPEN  drc          3 of 10 items passed, 410 s
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (73.70, 82.34) in ibq, (73.80, 82.34) in ibq; stock blocks have none
+           fail rule/M4.S.1: 8 of 'Min. vertical spacing between M4 : 24nm' at (68.35, 14.88) in ibq, (68.35, 14.86) in ibq, (73.75, 81.84) in ibq and 5 more; stoc
+           fail rule/M4.S.2: 5 of 'Min. horizontal spacing between M4 : 40nm' at (68.57, 23.96) in ibq, (68.53, 23.96) in ibq, (68.61, 18.11) in ibq and 2 more; st
+           fail rule/M6.W.2: 164 of 'Max. vertical width of M6 : 640nm' at (62.95, 18.16) in ibq, (68.35, 18.16) in ibq, (62.76, 25.76) in ibq and 161 more; stock 
+           fail rule/V1.S.3: 13 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (154.80, 24.05) in ibq, (149
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (72.61, 83.72) in ibq; stock blocks have none
+           fail rule/V7.M7.EN.1: 39 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (68.35, 18.94) in ibq, (62.95, 18.94) in ibq, (68.35, 
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_32x46
+           note: the deck ran on 44 of the die's 220 windows; --seed draws others
+           note: 35574 markers lie in 16 rules that stock blocks break too, and are not judged
+   OPEN  ir           1 of 2 items passed, 425 s
+           fail drop/VSS: 4.1909 % (at most 3), 29.3 mV at g_bank[1].g_macro[6].u_sram.u_macro (148.192, 46.656)
+           note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 10 pin shapes on M9
+   OPEN  routing      4 of 29 items passed, 560 s
+           fail rules/Cut_Short/V2: 12 in build/signoff/routing/violations.txt: VDD and net24536 at 79.108 7.830 um, net12054 and net15119 at 63.261 79.110 um, net
+           fail rules/Cut_Short/V3: 1 in build/signoff/routing/violations.txt: net12281 and net18973 at 89.649 24.012 um
+           fail rules/Lef58CutSpacingTable/V3: 46 in build/signoff/routing/violations.txt: VSS and net13837 at 68.145 82.596 um, VSS and net13837 at 68.172 82.596 
+           fail rules/Lef58CutSpacingTable/V4: 16 in build/signoff/routing/violations.txt: chk_data[42] and net14335 at 68.628 82.812 um, net12584 and net19656 at 
+           fail rules/Lef58CutSpacingTable/V5: 3 in build/signoff/routing/violations.txt: net14324 and u_read_side.u_head_loop._00783_ at 63.180 79.216 um, net1547
+           fail rules/Lef58EolKeepOut/M2: 432 in build/signoff/routing/violations.txt: VDD and net18533 at 68.291 28.881 um, VDD and net18533 at 68.291 28.890 um, 
+           fail rules/Lef58EolKeepOut/M3: 123 in build/signoff/routing/violations.txt: VDD and net24536 at 79.107 7.846 um, VSS and net19162 at 68.203 11.364 um, V
+           fail rules/Lef58EolKeepOut/M4: 138 in build/signoff/routing/violations.txt: VSS and net15884 at 68.087 81.528 um, VSS and net18106 at 68.087 83.688 um, 
+           fail rules/Lef58EolKeepOut/M5: 21 in build/signoff/routing/violations.txt: net11833 and u_read_side.u_head_loop._10973_ at 68.544 79.528 um, net11833 an
+           fail rules/Lef58EolKeepOut/M6: 6 in build/signoff/routing/violations.txt: net12250 and u_read_side.u_head_loop._11292_ at 69.184 82.112 um, net12250 and
+           fail rules/Lef58SpacingEndOfLine/M2: 103 in build/signoff/routing/violations.txt: chk_start[7] and net27898 at 73.553 83.313 um, clknet_1_0__leaf_u_comp
+           fail rules/Lef58SpacingEndOfLine/M3: 32 in build/signoff/routing/violations.txt: VSS and u_compact.g_slot[2].u_x1._0136_ at 95.193 23.196 um, net11613 a
+   OPEN  clocks       13 of 16 items passed, 610 s
+           fail port_skew/func/SS/clk: 0.084106 ns (at most 0.0625), u_read_side.u_head_loop.sc_pass_mask[43]_reg/CLK at 0.4609, mean 0.3768; 62 of 2256 port regis
+           fail slew/func/TT: 112.47 ps (at most 60), u_read_side.u_head_loop.sc_slot_off[26]_reg/CLK; 59 of 6649 pins over
+           fail slew/shift/TT: 112.47 ps (at most 60), u_read_side.u_head_loop.sc_slot_off[26]_reg/CLK; 59 of 6649 pins over
+   PASS  constrained  19 of 19 items passed, 610 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 610 s
+   PASS  sdc          23 of 23 items passed, 614 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ibq (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, 
+
+The routing check counts 1,773 markers in 24 rules (432 ``Lef58EolKeepOut`` on M2, 421
+``Short`` on M2, 138 ``Lef58EolKeepOut`` on M4 and fewer in the rest), and 569 shorts among
+them; no net is open.
+
+What the run says
+=================
+
+- Function holds on the final netlist: the bench passes on it from three random starts and
+  from all ones (gatesim), it is proved equal to the synthesized netlist (equiv) and matches
+  the RTL (rtl, two compare points on 20,000 random cycles).
+- The open checks have five main causes. The head loop's spread across the width (slack, setup).
+  The late clock of the SC registers for useful skew (slack, hold on their scan inputs;
+  clocks, port skew and clock slew); hold on 9 of the chunk port's input registers at FF is a
+  sixth miss of the same check. The detailed route's leftover violations where the global
+  route overflowed (routing, drc, lvs). The grid over the macros (ir, VSS). The unbuffered
+  ``scan_mode`` and ``scan_out`` ports (electrical).
+- ``antenna`` is not applicable: the kit has no antenna rules. The power on the sustained
+  workload is 135.6 mW at TT (the macros counted at 1.5 mW each).
+
+The project's own checks on the same final layout (``make own-checks`` inside ``make
+signoff``): scan flush (24 of 24 chains), four-state check, utilization (45.95% at the start,
+55.7% final, outline unchanged), SLVT share (10.45% of 66,154 cells) and through bus (two flops
+on every bit) pass. Clock skew fails its macro bar (macros up to 64.8 ps after the registers'
+mean 374.4 ps, bar 50 ps; registers 70.7 ps on ``clk``, 11.4 ps on ``ring_clk``), and the bus
+plan fails 13 items (doc/bus_plan.rst).

@@ -9,32 +9,34 @@ configuration ring sets the slot limit and reads the error count, and the branch
 resolved-branch bus passes through in exactly two cycles. The block is built flat in ASAP7 for
 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Placement: macros in two tiers at the centre, stations at the east and west ends (yellow), head-loop cells (orange)](runs/place.png)
+![The routed block: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
 
-The block is **not signed off**. It is placed, its clock trees are built and it has been routed
-globally and in detail, but the detailed route's database was lost to a failed report and no
-final database, GDS or whole sign-off run exists yet (see Status).
+The block is **not signed off**. It has been taken through every stage to a final database and
+GDS, and the whole sign-off run in both modes at every corner ends in SIGNOFF OPEN, with every
+failing item open in `signoff/pending` (see Status). The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, setup uncertainty 40 ps | -1.2 ps after the tree (placement parasitics); -281.6 ps on global-route parasitics without repair; not signed off | `make cts`, commit c3806b1 ([record](runs/clock_tree.rst)); `make grt`, commit c9578cb ([record](runs/routing.rst)) |
-| Hold at FF | 10 ps uncertainty | +7.4 ps after the tree with a 10 ps repair margin; -29.1 ps on global-route parasitics | same runs |
-| Ring clock | 200 MHz, asynchronous | +2,396.1 ps after the tree | `make cts`, commit c3806b1 |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.795 (RTL) | `signoff run signoff/ibq.toml --only lock,design,bench`, commit e057bd7 |
-| Chunk latency, empty queue | at most 9 cycles | 8 (RTL) | same run |
-| Through bus | exactly 2 cycles | 2 (RTL); two flops on every bit of the netlist after the tree (`checks/through_bus.tcl`) | same run |
-| Cells | about 50,000 | 47,518 at synthesis, 64,867 after the tree (8,108 of them hold cells) | `make synth`, commit 8396b75; `make cts`, commit c3806b1 |
-| Outline | about 2.5:1 at 46% starting utilization | 213.4 x 86.4 um core, 2.47:1, 46.0%; 54.6% after the tree | `make check-floorplan`, commit 8396b75 |
-| SLVT share | at most 28% of cells | 7.4% of cells after the tree | `checks/slvt_share.tcl` on the tree's netlist |
-| Scan chains | at most 400 flops, one clock per chain | 24 chains, 284 flops at most; every chain flushes on the netlist of the placement of commit a780ddf | `make check-floorplan`; `tests/scan/run_scan_flush.sh` |
-| Clock skew | (own bar: 100 ps, macros within 50 ps) | registers 50 ps on clk, 10 ps on ring_clk; macros 23 to 57 ps after the registers' mean | `checks/clock_skew.tcl` on the tree, commit c3806b1 |
-| Signal routing | M1 to M7 | global route overflow 460; detailed route 1,793 violations after six rounds | `make grt`, `make route`, commit ebd8e61 |
-| Static IR drop | within 3% per rail | not run yet | |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -217.9 ps worst setup slack, 467 of 14,379 endpoints miss (TNS -32.4 ns), all in the head loop, the mark halves it loads and the banks' read state; not met | `make signoff`, scripts of commit 81a817c ([record](runs/routing.rst), [report](runs/signoff.rst)) |
+| Hold | at FF, 10 ps uncertainty | -14.7 ps at FF and -6.0 ps at TT; at FF 34 endpoints miss: 18 scan inputs of the SC registers, 9 chunk-port input registers and 7 other scan inputs; not met | same run |
+| Ring clock | 200 MHz, asynchronous | +2,392.3 ps setup, +9.5 ps hold (the final stage's report, same parasitics); no ring_clk path fails in the sign-off run | same run |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL; the bench passes on the synthesized and final netlists | same run (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 | same run |
+| Through bus | exactly 2 cycles | 2; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | same run |
+| Cells | about 50,000 | 47,500 at synthesis, 66,154 after routing (taps and fill not counted) | same run |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 45.95% at the start, 55.7% after routing | `checks/utilization.tcl`, same run |
+| SLVT share | at most 28% of cells | 10.4% | `checks/slvt_share.tcl`, same run |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist | `tests/scan/run_scan_flush.sh`, same run |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 70.7 ps on clk, 11.4 ps on ring_clk; macros up to 64.8 ps after the registers' mean, over the own bar | `checks/clock_skew.tcl`, same run |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | SC registers up to 84.1 ps after the mean (62 of 2,256 port registers); clock slew 112 ps at TT on 59 pins; not met | same run |
+| Signal routing | M1 to M7, no violation | 1,820 router violations after seven rounds; sign-off finds rule violations and 144 shorts (LVS); not met | same run |
+| Static IR drop | within 3% per rail | VDD 2.57%, VSS 4.19% at a macro; not met | same run |
+| Power | (no target) | 135.6 mW on the sustained workload, at TT | same run |
 
-Bench figures are from the RTL; the sign-off tool's gate-level runs pass on the synthesized and
-the placed netlists (`--only gatesim` on the placed database).
+Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
+are estimates where a path touches a macro.
 
 ## Layout of the repository
 
@@ -64,6 +66,7 @@ the project needs for every check of its function, timing and layout.
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage, mutants and the throughput goals, synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
+| `make eco` | repair of the routed database on its extracted parasitics (not yet used by `final`, see Status) |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: LEF, netlist, SDC, and a timing model and SPEF at SS and at FF |
 | `make signoff` | the whole flow, `signoff run signoff/ibq.toml --record runs/signoff.csv`, then the project's own checks (`make own-checks`) |
@@ -74,29 +77,54 @@ the project needs for every check of its function, timing and layout.
 A stage is redone when the content of its inputs changes. `THREADS` (default 8) sets the thread
 count of every tool.
 
+## RTL freeze
+
+The RTL is frozen at commit 36609d4 (`rtl/`, `design.json`, window of 36 bytes). The outline
+that the 46% starting utilization gave is fixed from then on, and `flow/floorplan.tcl` stops
+on a netlist that moves the starting utilization more than a point from 46%:
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 217.728 | 90.720 | 19,752.3 |
+| Core | 213.408 | 86.400 | 18,438.5 |
+
+The core is 2.47:1, and the starting utilization is 45.95% (`checks/utilization.tcl`). A later
+RTL change needs a reason from a report, a review or a failing test.
+
 ## Status
 
-The RTL, the bench and the flow through placement run in CI. The bench passes every run on the
-RTL, with 30 of 30 and 20 of 20 mutants caught and 99.7% of lines and 99.4% of branches
-covered. On the placed database `signoff --early` passes, and the sign-off tool's gatesim,
-equiv, rtl, structure, crossings, macros, grid and placement checks pass. The clock tree, global
-route and detailed route stages run; the final, GDS, view and sign-off targets are written but
-have not run to the end yet. The RTL is not frozen: the routed timing may still call for RTL
-changes.
+The RTL, the bench and the flow through placement run in CI. The whole sign-off run on the
+flow scripts of commit 81a817c ([record](runs/signoff.rst), figures in `runs/signoff.csv`) ends
+SIGNOFF OPEN. It passes lock, design, bench, coverage (99.7% of lines, 99.4% of branches),
+mutants (30 of 30 and 20 of 20), gatesim (every bench run on the synthesized and the final
+netlist), size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners,
+parasitics, constrained, exceptions, sdc and goals; antenna is not applicable (the kit has no
+antenna rules). The project's own checks pass on the final layout except the bus plan and the
+macros' clock skew.
 
-Open items, each with its figure in `signoff/pending` or in the run records:
+Open items, each with its figure in `signoff/pending` and in the run records:
 
-- Timing on global-route parasitics misses by 281.6 ps (TNS -97.9 ns). Long nets detoured round
-  the congested centre are driven by cells sized for short wires, and repair on global-route
-  parasitics did not finish its first pass in 20 minutes ([routing record](runs/routing.rst)).
-- The detailed route leaves 1,793 violations after six rounds and falls by under 10% a round
-  after that; its database was lost to a failed report after the route.
-- The head loop and the compaction network spread across the width, which loads the horizontal
-  layers at the centre (the global route's overflow is 460, mostly M6 and M4).
-- Every planned bus misses its layer bar on the global route, and the bank reads', window's and
-  slots' registers are mostly outside their planned areas ([bus plan](doc/bus_plan.rst)).
-- The macros are clocked up to 57 ps after the registers' mean, over the project's 50 ps bar.
-- No final database, GDS, IR drop, DRC, LVS or whole sign-off run yet.
+- Setup misses by 217.9 ps at SS on the head loop. The loop's 13,926 cells spread across the
+  north band and the west of the block, and its worst path crosses the width twice; the
+  global-route estimate after repair (-75.4 ps) was 142 ps too hopeful
+  ([routing record](runs/routing.rst), [placement record](runs/placement.rst)).
+- Hold misses by 14.7 ps at FF on 34 endpoints, 18 of them scan inputs of the SC registers,
+  which the tree clocks late for useful skew, and 9 the chunk port's input registers. The SC
+  registers also break the port registers' clock bar (84.1 ps after the mean) and the clock
+  slew bar behind their skew buffers.
+- The detailed route stops after seven rounds with 1,820 violations where the global route
+  overflowed (528) at the centre; sign-off's routing, DRC and LVS checks see them, 144 shorts
+  among them.
+- The VSS rail drops 4.19% at a macro of the odd bank (VDD 2.57%), over the 3% limit. The
+  macros draw their current through M5 straps into M8 straps at a 10.8 um pitch, the likely
+  cause, which has not been tested yet.
+- 756 pins exceed the slew limit at SS, the worst on the unbuffered `scan_mode` net (1.21 ns),
+  and the 24 `scan_out` ports have no buffer. The ECO stage (`make eco`) buffers both and
+  brings setup to -75.7 ps and hold to +5.1 ps before its route, but its detailed route did not
+  converge (1,484,313 violations at 30% of its first round), so the final stage does not use it yet.
+- Every planned bus misses its layer bar on the routed block ([bus plan](doc/bus_plan.rst)).
+- The macros are clocked up to 64.8 ps after the registers' mean (`checks/clock_skew.tcl`), over
+  the project's own 50 ps bar.
 - The locked throughput goal is the 32-byte window's 6.5; the chosen 36-byte window's bound of
   7.25 is added by the sign-off configuration.
 
@@ -111,5 +139,5 @@ Known weaknesses, not yet answered by a test or a run:
 - The bench runs only the 36-byte window and one phase of the ring clock against the core clock.
 - Stuck bits in the end-mark count for the next chunk are caught in 3 of 16 hand-made copies
   (none is in the current mutant draw).
-- CI took 26 minutes in a fresh clone (at 3 threads beside a routing run), over its 20-minute
-  aim, mostly in global placement.
+- CI took 24 minutes in a fresh clone (`make ci THREADS=3` beside other runs), over its
+  20-minute aim, mostly in global placement.
