@@ -10,7 +10,7 @@ window; the window changes only the head loop.
 Runs
 ====
 
-Synthesis: ``make synth WINDOW_BYTES=W SYNTH_DIR=build/lead/study/wW`` (and ``make synth`` for the
+Synthesis: ``make synth WINDOW_BYTES=W SYNTH_DIR=build/study/wW`` (and ``make synth`` for the
 default, 36), on the RTL of commit ba18ea1 (synthesis script of commit 439ab67), Yosys 0.69,
 ASAP7 SS Liberty, LVT, RVT and SLVT, ABC delay target 1,000 ps. The cell count is Yosys's
 ``stat`` total, with the 18 macros.
