@@ -183,7 +183,10 @@ Setting the orientation back after it moved cells off their rows (372) and into 
 (13,557); the stage now locks the cells that stand as routed while the legalizer runs. The
 detailed route that follows did not converge: its first round counted 1,484,313 violations
 at 30% of the die, and the run was stopped after 8 minutes at 50% of that round. The cause is
-not found yet. The final stage therefore reads the detailed route's database, and the ECO's
+not found yet. The count, hundreds of times the 755 nets that lost their wires, suggests that
+the router's first round drew every net again over its own existing wires; taking every
+signal wire off and keeping the guides would test that, at the cost of a whole detailed route
+(about 75 minutes at 12 threads). The final stage therefore reads the detailed route's database, and the ECO's
 repairs are not in the sign-off run below.
 
 The final stage, the GDS and the whole sign-off run on this route are recorded in

@@ -145,3 +145,9 @@ signoff``): scan flush (24 of 24 chains), four-state check, utilization (45.95% 
 on every bit) pass. Clock skew fails its macro bar (macros up to 64.8 ps after the registers'
 mean 374.4 ps, bar 50 ps; registers 70.7 ps on ``clk``, 11.4 ps on ``ring_clk``), and the bus
 plan fails 13 items (doc/bus_plan.rst).
+
+``make views THREADS=4`` then wrote the hand-off views from the same final database: the
+abstract LEF (217.728 x 90.72 um), the netlist, the SDC, and a timing model and SPEF for each
+corner, each corner in an OpenROAD session of its own. The models differ by corner as they
+should: the first clock-to-output entry of ``slot_valid[0]`` is 517.0 ps in the slow model
+and 307.8 ps in the fast one. No check reads these views yet.

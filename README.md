@@ -100,7 +100,8 @@ mutants (30 of 30 and 20 of 20), gatesim (every bench run on the synthesized and
 netlist), size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners,
 parasitics, constrained, exceptions, sdc and goals; antenna is not applicable (the kit has no
 antenna rules). The project's own checks pass on the final layout except the bus plan and the
-macros' clock skew.
+macros' clock skew. The hand-off views (`make views`) were written from the same final
+database.
 
 Open items, each with its figure in `signoff/pending` and in the run records:
 
