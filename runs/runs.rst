@@ -140,7 +140,7 @@ router's count of violations. Area is standard cells plus macros.
      - 528
      - 1,820 (router's count)
      - 10,273
-     - routing.rst
+     - routing.rst, signoff.rst
    * - ECO on the routed database
      - 4fcf1b6
      - ECO, stopped in its detailed route
