@@ -140,5 +140,5 @@ Known weaknesses, not yet answered by a test or a run:
 - The bench runs only the 36-byte window and one phase of the ring clock against the core clock.
 - Stuck bits in the end-mark count for the next chunk are caught in 3 of 16 hand-made copies
   (none is in the current mutant draw).
-- CI took 24 minutes in a fresh clone (`make ci THREADS=3` beside other runs), over its
-  20-minute aim, mostly in global placement.
+- CI took 1,158 s in a fresh clone (`.ci/run`, 8 threads), close to its 20-minute aim, and
+  24 minutes at 3 threads beside other runs; global placement takes most of it.
