@@ -195,6 +195,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Early leaves
+# At the clock-tree stage of commit a3888ee the head loop's gate clocked its
+# 152 registers 51 ps before the mean of the 483 ungated registers, which
+# start the loop's paths into the SC stage.
+source $flow_dir/clock_balance.tcl
+balance_clock_branches clk 10.0 90 BUFx4_ASAP7_75t_L cts_clock_delay -placement
+
 report_clock_skew > $build_dir/cts_skew.rpt
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *clock_gate*] -filter "name == ENA"] \
   -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/cts_gates.rpt

@@ -140,3 +140,82 @@ Without useful skew the SC paths keep their placement slack: the worst path, fro
 ``head_mask[27]`` to ``sc_slot_brtag[45]``, misses by 63.2 ps on placement parasitics, against
 -1.2 ps with the skew in the run of commit c3806b1. Hold repair inserted 3,909 cells, most on
 scan paths between neighbouring flops.
+
+
+Early branches delayed
+======================
+
+On the extracted parasitics of the release run (commit 854e435 to route) the worst setup path,
+``head_mask[20]`` into ``sc_slot_len[25]``, lost 96 ps to the clock alone: its launch register
+was clocked at 421.3 ps and its capture register at 325.2 ps. The head mask registers sit on
+the ungated register tree, the SC registers on the head loop's clock gate. Grouping every
+register of ``clk`` by the cell that drives its clock pin showed the cause (scratch scripts on
+the clock-tree database of commit a3888ee and on the release run's final database):
+
+.. code-block:: text
+
+                                   clock-tree stage (placement)   final (extracted)
+   ungated registers (483)         371.0 to 407.8, mean 386.4     397.1 to 500.2, mean 438.6
+   head loop gate (152)            329.7 to 342.2, mean 335.5     371.2 to 386.7, mean 378.2
+   slot 6 X2 gate (135)            325.6 to 340.7                 361.0 to 377.6
+   bank 0 read gate (352)          373.9 to 390.3                 437.0 to 467.0
+
+The tree builder put six ``BUFx16f`` delay buffers ahead of the ungated tree and still left
+the gates' short branches up to 60 ps early. The ungated tree spans the width, and its routed
+wires then added more: one of its branches (``clkbuf_2_1__f_clk_regs`` to
+``clkbuf_leaf_6_clk_regs``, 61 fF) took 123.8 ps, so that the head mask registers on that leaf
+were clocked at 500 ps.
+
+``flow/clock_balance.tcl`` now delays the early branches after the tree is built. It takes the
+90th percentile of the registers' arrivals as the target and, in rounds, puts one
+``BUFx4_ASAP7_75t_L`` ahead of the highest cell of the tree whose sinks all arrive more than
+10 ps before it. A clock gate whose whole branch is early is delayed at its own clock pin, which
+also gives its enable more time. A first version that delayed every early leaf buffer instead
+needed 467 buffers for the same spread and left the head loop gate's enable 126 ps short
+before repair; the branch version needed 109 on the same database. The clock-tree stage calls
+it on placement parasitics; the global-route stage calls it again on the global route's
+parasitics, since the routed wires move the branches apart again.
+
+The clock-tree stage of this record, run alone on the placement of commit a3888ee
+(``flow/cts.tcl`` of the commit of this record, 6 threads, scratch build folder):
+
+.. code-block:: text
+
+   [INFO FLW-0091] Round 1: 6529 registers of clk from 326.7 to 408.5 ps, target 383.2 ps.
+   [INFO FLW-0092] Round 1: 35 branches of clk delayed.
+   [INFO FLW-0091] Round 4: 6529 registers of clk from 370.3 to 407.4 ps, target 383.2 ps.
+   [INFO FLW-0093] 87 buffers put ahead of early branches of clk.
+   [INFO FLW-0052] Setup repair took 1896 s.
+   [INFO RSZ-0032] Inserted 3739 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - a3888ee
+     - this record
+   * - worst setup slack clk (ps)
+     - -63.2
+     - -15.5
+   * - TNS clk (ns)
+     - -3.77
+     - -0.18
+   * - worst hold slack (ps, FF)
+     - 7.5
+     - 7.6
+   * - register skew, ``checks/clock_skew.tcl`` (ps)
+     - 81.0 (300.7 to 381.6)
+     - 39.4 (341.3 to 380.7)
+   * - macros from the registers' mean (ps)
+     - at most 25.7
+     - at most 18.3
+   * - hold buffers
+     - 3,909
+     - 3,739
+   * - utilization
+     - 53.6%
+     - 53.5%
+
+The setup repair ran its full 600 moves (1,896 s against 993 s) and stopped at -15.5 ps, with
+the head loop's SC registers still the worst endpoints. The extracted figures are in the
+routing record once the block is routed again.
