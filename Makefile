@@ -36,6 +36,7 @@ LATE_INPUTS := flow/corners.tcl flow/platform.tcl flow/report_util.tcl flow/repo
 CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl $(LATE_INPUTS)
 GRT_INPUTS := flow/grt.tcl flow/clock_balance.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 ROUTE_INPUTS := flow/route.tcl flow/grt_layers.tcl $(LATE_INPUTS)
+EXTRACT_INPUTS := flow/extract.tcl flow/platform.tcl
 ECO_INPUTS := flow/eco.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 FINAL_INPUTS := flow/final.tcl $(LATE_INPUTS)
 
@@ -78,6 +79,9 @@ $(BUILD)/grt.inputs: FORCE
 $(BUILD)/route.inputs: FORCE
 	$(call hash_inputs,route,$(ROUTE_INPUTS))
 
+$(BUILD)/extract.inputs: FORCE
+	$(call hash_inputs,extract,$(EXTRACT_INPUTS))
+
 $(BUILD)/eco.inputs: FORCE
 	$(call hash_inputs,eco,$(ECO_INPUTS))
 
@@ -105,14 +109,16 @@ $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
 	$(call run_stage,route,route)
 
-# The ECO stage repairs the routed block on its extracted parasitics. Its
-# detailed route diverges when the repair touches nets at the macros' pins
-# (routing record, section ECO of commit 854e435), so the final stage reads
-# the detailed route's database.
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb
+# The ECO stage repairs the routed block on the parasitics that the extract
+# stage wrote in a session of its own (routing record, section ECO route and
+# the extractor).
+$(BUILD)/route.spef: $(BUILD)/extract.inputs $(BUILD)/route.odb
+	$(call run_stage,extract,extract)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/route.spef
 	$(call run_stage,eco,eco)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/route.odb
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/eco.odb
 	$(call run_stage,final,final)
 
 # GDS: the final DEF streamed with the cells' layouts by the flow's own

@@ -21,14 +21,10 @@ proc report_step {name} {
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-# Parasitics of the routed wires, read for each corner
-set start [clock seconds]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl), read for each corner
 read_spef -corner slow $build_dir/route.spef
 read_spef -corner fast $build_dir/route.spef
-step_time "Extraction" $start
 report_step "Routed"
 
 # Cells and nets as routed, to find the nets that the repair touches. A cell
@@ -163,8 +159,8 @@ set start [clock seconds]
 set routed 0
 for {set attempt 1} {$attempt <= 5 && !$routed} {incr attempt} {
   set route_log {}
-  if {![catch {tee -variable route_log {detailed_route -output_drc $build_dir/eco_drc.rpt \
-      -droute_end_iter 6 -verbose 1}} message]} {
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build_dir/eco_drc.rpt \
+      -droute_end_iter 6 -verbose 1]} message]} {
     set routed 1
     break
   }

@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_corner_liberty
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -438,3 +438,59 @@ ones. That part is the detailed router's detours and the coupling capacitance, w
 global-route estimate does not model, and this record does not yet split it further. The flow
 now keeps the stage's routes (commit of this record); the release run was made before this
 change.
+
+
+ECO route and the extractor
+===========================
+
+The ECO's detailed route diverged at the same point of its first round in every run since
+commit 4fcf1b6, with 1.44 to 1.49 million violations at 30%. Scratch runs on the route of the
+kept-routes run (2a6a102 scripts), each stopped after its first round or at the jump,
+separated the candidates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What differs from the ECO stage
+     - First round at 30%
+   * - ECO as committed (6 threads)
+     - nothing; 211 nets touched
+     - 1,489,978; the round ended at 3,867,977 and the router stopped with
+       ``checkConnectivity break`` on 10,643 nets, most of them untouched
+   * - incremental global route with no rip-up rounds
+     - guides change on 194 nets, all of them touched (the same with two rounds)
+     - 1,489,978
+   * - guides taken off every net that keeps its wire
+     - track assignment on 3,946 wires instead of 636,000
+     - 1,490,021
+   * - nets at the macros' pins held (2,700 nets)
+     - 207 nets touched
+     - stopped before the round; the run below came first
+   * - the routed database unchanged, detailed route alone
+     - no repair, no extraction
+     - 1
+   * - parasitics read from a SPEF that another session extracted
+     - no ``extract_parasitics`` in the session
+     - 713, and 713 at 40%
+
+So the jump comes from the extraction in the same session, not from the repair or the
+guides. ``extract_parasitics`` orders every net's wire in the database it works on, and the
+detailed router, reading that database afterwards, finds thousands of wires no longer joined.
+The final stage had always extracted after writing its database, so the signed-off layout is
+not touched by this. The ECO stage now reads ``route.spef`` from the new extract stage
+(``flow/extract.tcl``, a session of its own), and the final stage reads the ECO's database
+again.
+
+The ECO stage of this record, run on the route of the kept-routes run with the SPEF of the
+extract stage (8 threads; a first try at 6 threads routed the same way and then stopped
+because the script passed the report's path to the router unsubstituted, fixed since):
+
+.. code-block:: text
+
+   [INFO FLW-0080] Routed: setup -227.8 ps, TNS -18.69 ns, hold -12.2 ps
+   [INFO FLW-0080] Design repair: setup -202.6 ps, TNS -18.49 ns, hold -12.2 ps
+   [INFO FLW-0080] Hold repair: setup -202.6 ps, TNS -18.49 ns, hold 5.0 ps
+   [INFO FLW-0081] 211 nets touched by the repair, 106 wires taken off, 211 signal nets without a wire.
+   round          0     1    2   3   4   5   6
+   violations  1,768   101   56   4   3   3   1
