@@ -35,6 +35,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 66 "Non-default rule taken off $ndr_nets nets."
 
+# The resizer legalizes each buffer that it inserts on global-route
+# parasitics, which needs the detailed placer's rows. Without them the clock
+# balancing's first buffer stopped OpenROAD with a floating-point exception in
+# dpl::Opendp::pointOffMacro. The placement is legal already; the legalizer
+# sets each cell to its row's orientation, so the mirroring is done again.
+detailed_placement
+optimize_mirroring
+
 # The router weighs each net's resistance in its choice of layers. On the
 # routed tree this took the worst setup slack on global-route parasitics from
 # -379.0 to -281.6 ps at the same overflow (473 and 460).
@@ -51,10 +59,24 @@ step_time "Global route" $start
 # first passes at the 1.25 ns period). The setup repair is bounded to 1,200
 # moves and to the worst 30% of the failing endpoints, about 35 minutes on
 # this block. Hold is repaired last with scan_en free, so that the shift paths
-# keep their hold buffers.
+# keep their hold buffers. The routed block's remaining hold misses are the
+# ECO's: a margin of 20 ps here found 5,034 endpoints to repair, against 27
+# buffers at 10 ps (clock-tree record).
 set start [clock seconds]
 estimate_parasitics -global_routing
-repair_design
+
+# Early branches, again on the global route's parasitics
+# The ungated tree's routed wires spread its leaves further: at commit
+# a3888ee its registers arrived from 397 to 500 ps on extracted parasitics,
+# against 371 to 408 ps estimated at the clock-tree stage.
+source $flow_dir/clock_balance.tcl
+balance_clock_branches clk 10.0 90 BUFx4_ASAP7_75t_L grt_clock_delay -global_routing
+step_time "Clock balancing" $start
+
+# The detailed route lengthens the long nets again: with no margin here the
+# release run's routed block had 522 pins over the slew limit at SS.
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 20
 step_time "Design repair" $start
 
 set start [clock seconds]

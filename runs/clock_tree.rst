@@ -219,3 +219,52 @@ The clock-tree stage of this record, run alone on the placement of commit a3888e
 The setup repair ran its full 600 moves (1,896 s against 993 s) and stopped at -15.5 ps, with
 the head loop's SC registers still the worst endpoints. The extracted figures are in the
 routing record once the block is routed again.
+
+The global-route stage then ran on that clock tree (``flow/grt.tcl`` of the commit after this
+record's, 8 threads, same scratch folder), with the branches balanced again on the global
+route's parasitics, a slew and capacitance margin of 20% in ``repair_design`` and, in this run
+only, a hold margin of 20 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0052] Global route took 458 s.          (overflow 20: M2 6, M4 7, M6 7)
+   [INFO FLW-0091] Round 1: 6529 registers of clk from 421.1 to 485.8 ps, target 462.6 ps.
+   [INFO FLW-0091] Round 4: 6529 registers of clk from 447.0 to 487.6 ps, target 462.6 ps.
+   [INFO FLW-0093] 149 buffers put ahead of early branches of clk.
+   [INFO FLW-0052] Clock balancing took 1168 s.
+   [INFO RSZ-0038] Inserted 483 buffers in 294 nets.  (300 slew violations with the margin)
+   [INFO FLW-0052] Setup repair took 4744 s.
+   [INFO RSZ-0046] Found 5034 endpoints with hold violations.
+
+.. list-table:: Global-route stage, setup at SS on global-route parasitics
+   :header-rows: 1
+
+   * - 
+     - commit 854e435 (release run)
+     - this run
+   * - before setup repair (ps, TNS ns)
+     - -193.5, -18.90
+     - -289.2, -16.81
+   * - after 1,200 setup moves (ps, TNS ns)
+     - -118.5, -10.45
+     - -89.9, -6.43
+   * - failing endpoints after repair
+     - 251
+     - 156
+   * - global-route overflow
+     - 36 before repair
+     - 20 before repair
+
+The balancing took the registers' spread on the global route from 65 to 41 ps. The worst
+setup slack after repair gained 28.6 ps and the TNS 38%, less than at the clock-tree stage: a
+scratch global route of the same clock tree without the stage's repairs gave -199.6 ps, on a
+path whose clock still lost 75 ps (the head loop's gate had fallen behind the ungated tree
+again) and whose data crossed a 45.7 fF net of the mark halves' fan-out in 256 ps. The
+worse start before repair (-289.2 ps) is not yet explained; the balancing's buffers had no
+global route until the repair's first rerouting, and the slew margin buffered 294 nets. Three
+rounds of the balancing (5 to 7) added 7 buffers without moving the earliest register.
+
+Hold repair with a 20 ps margin found 5,034 endpoints and had not finished its first pass
+after 25 minutes; the run was stopped there and not routed. At 10 ps the stage found 27
+endpoints in the release run, and the routed block's few hold misses are left to the ECO, now
+that it routes (routing record, section ECO route and the extractor). The stage keeps 10 ps.
