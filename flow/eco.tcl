@@ -64,10 +64,11 @@ global_route -start_incremental
 # 5 ps. The scan ports have had their buffers since placement. The ECO adds
 # buffers and leaves the routed cells as they are: a setup repair here resized
 # or swapped the flavour of 2,800 cells in a trial, which took the wires off
-# 3,737 nets, and the router's first round over them counted 3.3 million
-# violations (routing record, section ECO route).
+# 3,737 nets (routing record, section ECO route). Sign-off's extraction gives
+# higher slews than the flow's: after an ECO that buffered the 69 nets over
+# the limit here, sign-off still found 128 pins over at SS, hence the margin.
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 step_time "Design repair" $start
 report_step "Design repair"
 

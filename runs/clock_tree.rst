@@ -220,10 +220,10 @@ The setup repair ran its full 600 moves (1,896 s against 993 s) and stopped at -
 the head loop's SC registers still the worst endpoints. The extracted figures are in the
 routing record once the block is routed again.
 
-The global-route stage then ran on that clock tree (``flow/grt.tcl`` of the commit after this
-record's, 8 threads, same scratch folder), with the branches balanced again on the global
-route's parasitics, a slew and capacitance margin of 20% in ``repair_design`` and, in this run
-only, a hold margin of 20 ps:
+The global-route stage then ran on that clock tree (``flow/grt.tcl`` of commit 8de8bd8 but
+with a hold margin of 20 ps in place of 10, 8 threads, same scratch folder), with the branches
+balanced again on the global route's parasitics and a slew and capacitance margin of 20% in
+``repair_design``:
 
 .. code-block:: text
 

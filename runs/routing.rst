@@ -494,3 +494,11 @@ because the script passed the report's path to the router unsubstituted, fixed s
    [INFO FLW-0081] 211 nets touched by the repair, 106 wires taken off, 211 signal nets without a wire.
    round          0     1    2   3   4   5   6
    violations  1,768   101   56   4   3   3   1
+   [INFO FLW-0052] Detailed route took 2599 s.
+   [INFO ANT-0002] Found 0 net violations.
+
+The last violation is a metal spacing on M6 between a head loop net (``_05164_``) and VDD at
+x = 57.5 um, y = 82.7 um, in the north band's congested column; the route before the ECO had
+one violation too. The stage took 50 minutes at 8 threads, 43 of them in the detailed route,
+whose first round revisits the whole block. Its sign-off run is recorded in the sign-off
+record (section ECO on the kept-routes route).

@@ -301,3 +301,43 @@ router's count of violations. Area is standard cells plus macros.
      - 4 (2 shorts)
      - 9,997
      - signoff.rst (Release run)
+   * - ECO divergence traced: detailed route alone, and with the SPEF of another session
+     - 2a6a102 route (scratch)
+     - first detailed-route round of the ECO
+     - 
+     - 
+     - 
+     - 
+     - 1 and 713 at 30% (1,489,978 with extraction in the session)
+     - 
+     - routing.rst (ECO route and the extractor)
+   * - Clock tree with the early branches delayed
+     - 574d27c on the placement of a3888ee (scratch folder)
+     - clock tree
+     - -15.5
+     - -0.18
+     - +7.6
+     - 
+     - 
+     - 9,865
+     - clock_tree.rst (Early branches delayed)
+   * - Global route with the branches balanced again, hold margin 20 ps
+     - 8de8bd8 with a hold margin of 20 ps (scratch folder)
+     - global route, stopped in the hold repair
+     - -89.9 (global route)
+     - -6.43
+     - not finished
+     - 20
+     - 
+     - 
+     - clock_tree.rst (Early branches delayed)
+   * - ECO on the kept-routes route, SPEF from the extract stage
+     - 588bcd7 on the route of the 2a6a102 scripts (scratch folder)
+     - ECO detailed route, seven rounds
+     - -202.6 (repair's estimate)
+     - -18.49
+     - +5.0 (repair's estimate)
+     - 
+     - 1
+     - 
+     - routing.rst (ECO route and the extractor)

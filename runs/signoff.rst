@@ -240,6 +240,73 @@ and the bus plan (13 misses) fail. The view check could not measure the models' 
 run and passes with the correction of commit 28a67ce.
 
 
+ECO on the kept-routes route, commit 588bcd7
+=============================================
+
+This run is not a sign-off of one commit from a clean checkout. It took the detailed route of
+the kept-routes run (global-route and route scripts of commit 2a6a102, the clock tree of the
+release run) into a scratch folder and ran there the stages of commit 588bcd7 that follow the
+route: the extract stage, the ECO stage (routing record, section ECO route and the extractor),
+the final stage, which now reads the ECO's database, and the GDS. Then ``signoff run -j 8
+signoff/ibq.toml`` judged it, with the pending list of the release run and without
+``--record``. The folder had no lock folder beside it, so the lock check was not applicable.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 21 passed; failed: lvs, record; open: routing, drc, slack,
+   clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lvs`` failed only on its pending row: the GDS has no short and no open any more. ``record``
+failed because the hold figure (+4.9 ps) differs from the release run's recorded -30.9 ps. Every
+hold item passes, in both modes at SS, TT and FF. The open items, cut at 160 characters:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.21416 ns (at least 0), u_read_side.u_head_loop.head_mask[7]_reg/QN to
+        u_read_side.u_head_loop.sc_slot_off[43]_reg/D; 243 of 14379 endpoints miss, by 18.33 ns in all
+   fail slew/func/SS: 128 pins over; worst place17076/A 0.4062 ns (at most 0.32)
+   fail slew/func/TT: 45 pins over; slew/func/FF: 46 pins over (the same in mode shift)
+   fail rules/Metal_Spacing/M6: 1: VDD and u_read_side.u_head_loop._05164_ at 57.552 82.717 um
+   fail rule/V1.S.3: 9 of 'Min. corner-to-corner spacing between two V1 instances' (44 of 220 windows)
+   fail port_skew/func/SS/clk: 0.070449 ns (at most 0.0625), u_compact.u_slot_out.mchk_err_reg/CLK
+        at 0.4661, mean 0.3957; 59 of 2260 port registers over
+   fail slew/func/TT: 70.546 ps (at most 60), u_read_side.g_bank[1].u_byte_half.data[129]_reg/CLK;
+        4 of 6649 pins over
+
+.. list-table:: Release run and this run
+   :header-rows: 1
+
+   * - 
+     - Release run (b31f323)
+     - ECO on the kept-routes route
+   * - setup at SS (ps, endpoints, TNS ns)
+     - -235.9, 446, -34.37
+     - -214.2, 243, -18.33
+   * - hold, worst corner (ps)
+     - -30.9 (FF)
+     - +4.9
+   * - router violations, shorts in LVS
+     - 4, 2
+     - 1, 0
+   * - V1.S.3 markers in the windows drawn
+     - 11
+     - 9
+   * - pins over the slew limit at SS
+     - 522
+     - 128
+   * - port registers over the skew bar
+     - 67 (89.3 ps)
+     - 59 (70.4 ps)
+   * - IR drop, power
+     - pass, 134.0 mW
+     - pass, 134.05 mW
+
+The clock items come from the release run's clock tree; the branch balancing of commit 574d27c
+and 8de8bd8 has not been routed yet. The ECO's slew repair now keeps a 20% margin, since
+sign-off's extraction still found 128 pins that the flow's own extraction did not (not yet
+run).
+
+
 Bench figures on the netlists
 =============================
 

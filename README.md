@@ -72,7 +72,7 @@ the project needs for every check of its function, timing and layout.
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage and mutants (the bench fails itself when a throughput, latency or through-bus figure misses its bound), synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
-| `make eco` | repair of the routed database on its extracted parasitics (its route diverges, so `final` does not read it; see Status) |
+| `make eco` | slew, capacitance and hold repair of the routed database on the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own; `final` reads its database |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: GDS, LEF, netlist, the SDC of each mode, and a timing model and SPEF at SS, TT and FF |
 | `make signoff` | the whole flow, `signoff run signoff/ibq.toml --record runs/signoff.csv`, then the project's own checks (`make own-checks`) |
@@ -129,8 +129,20 @@ its reason:
 - `ir` failed only on its pending row, which is removed: both rails pass.
 
 The later commit 2a6a102 keeps the global-route stage's routes for the detailed router. On its
-route (not yet through sign-off) setup is -227.8 ps, TNS -18.69 ns, hold -12.2 ps and the
-router leaves one violation ([routing record](runs/routing.rst), section Estimate and route).
+route setup is -227.8 ps, TNS -18.69 ns, hold -12.2 ps and the router leaves one violation
+([routing record](runs/routing.rst), section Estimate and route).
+
+The ECO stage routes since commit 588bcd7: its detailed route had diverged because the
+extraction in the same session reorders the database's wires, and the stage now reads the
+SPEF of an extract stage of its own. On the route of commit 2a6a102 (a scratch folder, not a
+clean checkout) the ECO and final stages of commit 588bcd7 gave, in `signoff run`: hold met at
+every corner (+4.9 ps), no short (LVS passes), one router violation (M6 spacing to VDD), setup
+-214.2 ps on 243 endpoints, 128 pins over the slew limit at SS, port registers up to 70.4 ps
+from the mean ([sign-off record](runs/signoff.rst), section ECO on the kept-routes route).
+Commits 574d27c and 8de8bd8 delay the clock tree's early branches: at the clock-tree stage
+setup went from -63.2 to -15.5 ps and the register skew from 81.0 to 39.4 ps, and at the global
+route from -118.5 to -89.9 ps after repair ([clock-tree record](runs/clock_tree.rst), section
+Early branches delayed). A block routed with them has not been through sign-off yet.
 
 ## Status
 
@@ -188,12 +200,14 @@ Known weaknesses, not yet answered by a test or a run:
   before. The one that passes, bit 8 of the head chunk's count stuck at 0, can change no output,
   because eight end marks before the seam keep the step in the head chunk. One mutant of the
   current draw lies in the count's logic and is caught by run dry.
-- The ECO stage's detailed route diverges (1,438,647 violations at 30% of its first round on
-  181 changed nets in the release run). The markers point at the macros' pins, which the hold
-  repair's nets reach; that cause is not yet shown. A setup repair by flavour swap on the
-  routed block crashes OpenROAD in the global router's callback (routing record).
-- The register skew on clk grows from 81 ps after the clock tree to 133.5 ps on the final
-  layout; which repair widens it is not yet traced.
-- CI took 29 minutes in a fresh clone with an empty HOME (`.ci/run`, 8 threads) beside two
-  flow runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most
-  of it.
+- A setup repair by flavour swap on the routed block crashed OpenROAD in the global router's
+  callback when the global router had no routes loaded (routing record). The ECO stage repairs
+  no setup.
+- The register skew on clk grew from 81 ps after the clock tree to 133.5 ps on the release
+  run's final layout, because the ungated tree's routed wires are slower than its estimate (one
+  branch took 123.8 ps). The clock-tree and global-route stages now delay the early branches
+  (clock-tree record); a block routed with them has not been through sign-off yet.
+- CI took 2,328 s in a fresh clone of commit 8de8bd8 with an empty HOME (`.ci/run`, 8
+  threads) beside a sign-off run and an ECO, and 29 minutes at the release beside two flow
+  runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most of
+  it.
