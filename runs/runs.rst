@@ -341,3 +341,13 @@ router's count of violations. Area is standard cells plus macros.
      - 1
      - 
      - routing.rst (ECO route and the extractor)
+   * - ECO on the kept-routes route: final stage and sign-off
+     - 588bcd7 on the route of the 2a6a102 scripts (scratch folder)
+     - sign-off (not from a clean checkout)
+     - -214.2
+     - -18.33
+     - +4.9
+     - 
+     - 1 (no short)
+     - 10,007
+     - signoff.rst (ECO on the kept-routes route)

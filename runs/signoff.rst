@@ -301,6 +301,14 @@ hold item passes, in both modes at SS, TT and FF. The open items, cut at 160 cha
      - pass, 134.0 mW
      - pass, 134.05 mW
 
+The project's own checks on the same build (``make -o build/ibq/eco.odb`` for each, 6 threads):
+utilization (54.27% after routing, outline unchanged), SLVT share (12.71%), through bus, scan
+flush (24 of 24 chains) and the timed scan shift at FF and SS (24 of 24 chains) pass; register
+skew on ``clk`` fails at 115.8 ps (bar 100 ps; 133.5 ps in the release run), with the macros at
+most 49.9 ps from the registers' mean (bar 50 ps); the bus plan fails with the same 13 misses as
+the release run. The four-state check does not read the layout and was not repeated; the view
+check was not run on this build (no hand-off views were written).
+
 The clock items come from the release run's clock tree; the branch balancing of commit 574d27c
 and 8de8bd8 has not been routed yet. The ECO's slew repair now keeps a 20% margin, since
 sign-off's extraction still found 128 pins that the flow's own extraction did not (not yet
