@@ -27,11 +27,9 @@ proc read_corner_liberty {} {
   read_liberty -corner fast $macro_liberty
 }
 
-# Wire estimates: the platform's layer values for signals, M5 for clocks
-proc set_flow_rc {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+# Wire estimates of the stages from the clock tree on
+proc set_flow_rc {scale} {
+  set_estimate_rc $scale
 }
 
 # The worst setup slack of each clock, then the worst hold slack of each

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_flow_dont_use
 unset_case_analysis [get_ports scan_en]
-set_flow_rc
+set_flow_rc $global_route_rc_scale
 
 proc step_time {name start} {
   utl::info FLW 52 [format "%s took %d s." $name [expr {[clock seconds] - $start}]]

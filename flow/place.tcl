@@ -15,12 +15,10 @@ set_flow_dont_use
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Parasitics and derates
-# Clock wires are estimated on M5, whose resistance is well below the
-# platform's clock estimate. The derates are the functional SDC's, held here
-# for every SDC that the flow reads: 5% on-chip variation, and 10% on the
-# macro, whose view is typical only.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+# The derates are the functional SDC's, held here for every SDC that the flow
+# reads: 5% on-chip variation, and 10% on the macro, whose view is typical
+# only.
+set_estimate_rc $placement_rc_scale
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro_master]

@@ -51,4 +51,40 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Wire estimates before extraction
+# The placement estimate takes the platform's layer values times a factor
+# that brings it to the sign-off extraction of this block's routed layout
+# (routing record, section Estimate and extraction). On the final placement
+# of a routed run the platform's values read -79.1 ps and -2.8 ns of TNS at
+# SS where the extraction read -214.2 ps and -18.3 ns; 1.3 times them read
+# -197.4 ps and -18.2 ns. The Steiner trees miss the detours round the
+# congested centre. The global route has its detours, and its estimate at
+# the platform's values already read 27 ps worse than the extraction, so it
+# keeps them. Clock wires are estimated on M5, whose resistance is well
+# below the platform's clock estimate.
+set placement_rc_scale 1.3
+set global_route_rc_scale 1.0
+
+proc set_estimate_rc {scale} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set channel [open $platform_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set layers 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr layers
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+      set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr layers
+    }
+  }
+  if {$layers != 8} {
+    utl::error FLW 98 "Expected 7 layers and the signal wire in setRC.tcl, found $layers."
+  }
+  set_wire_rc -clock -layer M5
+}
+
 set_thread_count $::env(THREADS)

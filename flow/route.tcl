@@ -7,7 +7,7 @@ read_db $build_dir/grt.odb
 read_corner_liberty
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-set_flow_rc
+set_flow_rc $global_route_rc_scale
 
 # The detailed router follows the guides of the global-route stage, whose
 # routes the repairs and legalization there kept up to date. The routing

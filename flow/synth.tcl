@@ -99,12 +99,12 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt -purge
 
 # Logic mapping
-# One ABC pass for delay. ABC's paths run between flops and exclude them, so
-# its target is the 1250 ps period less the setup uncertainty (40 ps), the
-# flop's clock to QN and setup (about 90 ps) and about 120 ps for the wires
-# of the placed design. The driver and load stand for a typical internal
-# net, a BUFx2 driving about four gate inputs. The platform bars the x1p and
-# xp cells.
+# ABC maps for delay. Its paths run between flops and exclude them, so the
+# common target is the 1250 ps period less the setup uncertainty (40 ps),
+# the flop's clock to QN and setup (about 90 ps) and about 120 ps for the
+# wires of the placed design. The driver and load stand for a typical
+# internal net, a BUFx2 driving about four gate inputs. The platform bars the
+# x1p and xp cells.
 set abc_delay_ps 1000
 if {[info exists ::env(SYNTH_ABC_DELAY_PS)]} {
     set abc_delay_ps $::env(SYNTH_ABC_DELAY_PS)
@@ -121,6 +121,13 @@ foreach lib $cell_libs {
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* TIE*} {
     lappend abc_args -dont_use $pattern
 }
+
+# The head loop's module goes first, for the least delay that ABC reaches.
+# At the common target ABC sized it down to 955 ps of logic, while its paths
+# lose 400 to 550 ps in wires and repair buffers on the placed block. At a
+# target of 550 ps it reached 634 ps for 0.8% more area.
+set loop_abc_delay_ps 550
+abc -D $loop_abc_delay_ps -constr $constraint_file {*}$abc_args ibq_head_loop*
 abc -D $abc_delay_ps -constr $constraint_file {*}$abc_args
 opt_clean -purge
 
