@@ -193,6 +193,30 @@ dict for {station box} $station_boxes {
   utl::info FLW 51 "$station: [llength $groups] groups placed in its box."
 }
 
+# SC registers in the window band
+# The SC registers stand in the window band, under the macro block, between
+# the loop's logic above them and the compaction lanes below. Left free, the
+# placer drew them south to the lanes (y = 7 to 45 um from 10% to 90%), the
+# last gates of the SC paths followed them, and those paths ended the worst
+# of the block. The band's full width lets each stand over its lane; a 70 um
+# box at the centre read 22 ps worse after placement.
+set sc_box [list [$core xMin] [expr {$block_y0 - round(9.0 * $dbu)}] [$core xMax] $block_y0]
+set sc_region [odb::dbRegion_create $block sc_registers]
+$sc_region setRegionType INCLUSIVE
+odb::dbBox_create $sc_region {*}$sc_box
+set sc_group [odb::dbGroup_create $sc_region sc_registers]
+set sc_members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_read_side.u_head_loop.sc_*_reg" [$inst getName]]} {
+    $sc_group addInst $inst
+    incr sc_members
+  }
+}
+if {$sc_members == 0} {
+  utl::error FLW 94 "No SC register found."
+}
+utl::info FLW 94 "$sc_members SC registers in the window band."
+
 proc step_time {name start} {
   utl::info FLW 52 [format "%s took %d s." $name [expr {[clock seconds] - $start}]]
 }
