@@ -268,3 +268,31 @@ Hold repair with a 20 ps margin found 5,034 endpoints and had not finished its f
 after 25 minutes; the run was stopped there and not routed. At 10 ps the stage found 27
 endpoints in the release run, and the routed block's few hold misses are left to the ECO, now
 that it routes (routing record, section ECO route and the extractor). The stage keeps 10 ps.
+
+
+Balanced tree at global route
+=============================
+
+``make signoff THREADS=8`` at commit baf922b, in the build folder that held the balanced
+tree's clock-tree checkpoint (the clock-tree stage itself is the run above), went through the
+global-route stage with its committed hold margin of 10 ps. Up to the setup repair it repeated
+the stopped run above exactly (the same rounds of balancing, 483 slew buffers, -289.2 ps before
+and -89.9 ps after the setup repair, 156 failing endpoints), which shows the stage repeats at a
+fixed thread count. Setup repair took 3,467 s this time.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 695 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 677 hold buffers.
+   [INFO FLW-0052] Hold repair took 494 s.
+   worst setup slack clk           -76.6 ps
+   worst hold  slack clk            -2.3 ps
+   tns max -4636.37
+   worst setup slack, loop, back to its registers    -34.5 ps  u_read_side.u_head_loop.head_mask[13]_reg/D
+   worst setup slack, SC stage                       -76.6 ps  u_read_side.u_head_loop.sc_slot_off[43]_reg/D
+
+The figures are read after the legalization and the incremental global route of the moved
+cells, on global-route parasitics. The overflow stayed at 20 (M2 6, M4 7, M6 7), and the
+block holds 61,964 cells at 54.8% utilization. The loop and SC cones have the same extent as
+in the release run: the tree does not change the placement. The detailed route of this run
+is recorded in the routing record.

@@ -314,3 +314,136 @@ and a two-box region east of the macro block), five placements have failed to ma
 compact without a worse loop path or more overflow. The loop's reach across the width follows
 from the RTL's structure: each of its 64 positions reads the marks of its own byte slice, and
 the SC stage selects each slot's offset and length from all 64 positions in the same cycle.
+
+
+Calibrated estimate and the loop's mapping
+==========================================
+
+Every placement above read its timing on the platform's wire values, and those read the
+routed block 135 ps too well (routing record, section Estimate and extraction). From this
+section on the placement stage estimates with the layer values times 1.3, which matches the
+sign-off extraction of a routed block within 0.2 ns of TNS. The figures below are read by
+``runs/rc_correlation.tcl`` (``RC_PLACE_DB``) on each placed database: ideal clocks, the
+functional SDC (``scan_en`` and ``scan_mode`` held at 0), the placement estimate at the
+platform's values and at 1.3 times them. Each run is ``flow/place.tcl`` at four threads from
+the same floorplan, in a scratch folder.
+
+.. list-table:: Placements judged on the calibrated estimate (SS, ideal clocks)
+   :header-rows: 1
+
+   * - Placement
+     - Worst at x1.0 (ps)
+     - Worst at x1.3 (ps)
+     - TNS at x1.3 (ns)
+     - Loop at x1.3 (ps)
+     - Overflow
+     - Utilization, SLVT
+   * - Scripts of commit baf922b (``build/ibq/place.odb`` of the balanced-tree run)
+     - +2.1
+     - -123.0
+     - -18.62
+     - -84.2
+     - 720
+     - 50.2%, 6.3%
+   * - Estimate x1.3 in placement and its repairs
+     - -22.7
+     - -125.3
+     - -14.39
+     - -83.4
+     - 1,150
+     - 51.3%, 9.2%
+   * - The same, timing-driven net weights up to 5 (the placer's default is 1.9)
+     - -22.7
+     - -125.3
+     - -14.39
+     - -83.4
+     - 1,150
+     - 51.3%, 9.2%
+   * - Estimate x1.3, the head loop's module mapped by ABC for 700 ps
+     - -0.5
+     - -109.6
+     - -14.08
+     - -47.3
+     - 667
+     - 50.7%, 12.1%
+   * - The same, SC registers moved onto their drivers after global placement
+     - -1.7
+     - -128.8
+     - -18.07
+     - -49.3
+     - 660
+     - 50.7%, 10.9%
+   * - Estimate x1.3, the loop's module mapped for 550 ps, SC registers moved
+     - +44.7
+     - -43.6
+     - -1.66
+     - +22.1
+     - 686
+     - 50.5%, 13.1%
+   * - Estimate x1.3, the loop's module mapped for 550 ps (commit 5bb4254)
+     - +50.8
+     - -78.7
+     - -2.28
+     - +15.5
+     - 657
+     - 50.5%, 13.6%
+   * - The same, SC registers held to a 70 x 9 um box at the centre of the window band
+     - +77.8
+     - -19.0
+     - -0.37
+     - -9.0
+     - 2,882
+     - 50.6%, 13.6%
+   * - The same, SC registers held to the window band's full width (commit 486ec3d)
+     - +77.9
+     - +2.9
+     - 0.00
+     - +50.8
+     - 2,713
+     - 51.4%, 11.6%
+
+The worst paths on the calibrated estimate (the second row) start at the next half's valid
+bit and end at an SC register. Of the 1,311 ps of the worst one, about 200 ps are wire and
+about 420 ps are the 14 buffers that repair put on long nets and large fanouts: the valid bit
+reaches the window's 32 positions through three levels of buffers. The rest is the loop's
+logic, which ABC had mapped to 955 ps at the common target of 1,000 ps by sizing it down to
+use that target. At the 700 ps mapping the last gate of the worst path drives 28 fF of wire
+(67 ps) to an SC register that the placer drew south towards the slot lanes.
+
+What each trial showed:
+
+- The calibrated estimate alone gives a placement that reads about the same on the calibrated
+  estimate (-125.3 against -123.0 ps) with a quarter less TNS, at 430 more overflow. Its value
+  is that the stage now sees the paths as the route will, so its repairs and the clock-tree
+  stage's work on them.
+- Raising the placer's timing-driven net weight to 5 changed nothing, to the digit: the
+  placer's two timing-driven rounds came out identical, so the weight is not what limits it.
+- Mapping the loop's module for delay (``flow/synth.tcl``): at a target of 700 ps ABC reached
+  700.4 ps, and at 550 ps it reached 634.0 ps, its floor for this logic, with 14,791 gates in
+  both and 1,562.2 um2 against 1,549.9 um2 at the common target. The netlist keeps 47,518
+  cells. On the calibrated estimate the loop's own paths gained about 70 ps at 550 ps, and
+  the TNS fell from -14.4 to -2.3 ns.
+- Moving the SC registers onto their drivers after global placement left them in the south
+  (y = 8.0 to 56.3 um from 10% to 90%, against 7.2 to 44.7 um), because the placer had already
+  drawn the last gates of their paths there. It read 19 ps worse at the 700 ps mapping and
+  35 ps better at 550 ps, which is within the spread of one placement against another, so it
+  was not kept. A fixed place for those registers would have to be set before global
+  placement.
+
+- Holding the SC registers to the window band, under the macro block, before global
+  placement is what moved them: at 10% to 90% they stand at y = 30.6 to 37.9 um, and the SC
+  cone's last gates came with them. In a box of 70 um at the centre the worst path gained
+  60 ps; over the band's full width, where each register can stand over its lane, it gained
+  82 ps and no endpoint fails on the calibrated estimate. The price is congestion: the
+  placement's global-route estimate (five rounds, clock nets left out) overflows by 2,713
+  (M2 909, M4 884, M6 859) against 657 without the region. The congestion map is hotter
+  through the centre of the width, around the lower half of the macro block and in the
+  window band, while both ends stay at 40 to 60%.
+
+The flow keeps the calibrated estimate, the loop's mapping for 550 ps and the SC registers in
+the window band (commit 486ec3d; its placement is the last row, run with the commit's
+scripts before the commit, which changed only comments and one message). The global route of
+this placement must show that the overflow can be routed; its clock-tree and global-route
+stages are in the runs table. The clock-tree stage of commit 5bb4254's placement ran
+(-95.0 ps, TNS -6.91 ns, hold +1.4 ps on the calibrated estimate), and its global-route stage
+was stopped for the region's.

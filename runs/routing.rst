@@ -502,3 +502,73 @@ x = 57.5 um, y = 82.7 um, in the north band's congested column; the route before
 one violation too. The stage took 50 minutes at 8 threads, 43 of them in the detailed route,
 whose first round revisits the whole block. Its sign-off run is recorded in the sign-off
 record (section ECO on the kept-routes route).
+
+
+Estimate and extraction
+=======================
+
+The placement stage read +2.1 ps at SS on every run since commit fe1d27c, and every routed
+block read 200 ps or more worse on the sign-off extraction, so the repairs before the route
+worked on paths that looked met. ``runs/rc_correlation.tcl`` measures the estimates against
+the extraction on one routed block: the final database of the ECO run on the kept-routes
+route (sign-off record, section ECO on the kept-routes route), with the sign-off run's SS
+parasitics, the functional SDC and propagated clocks.
+
+.. list-table:: Setup at SS on the ECO run's final block
+   :header-rows: 1
+
+   * - Parasitics
+     - Worst (ps)
+     - TNS (ns)
+     - Into SC (ps)
+     - Back to the loop (ps)
+   * - Sign-off extraction
+     - -214.2
+     - -18.34
+     - -214.2
+     - -105.9
+   * - Placement estimate, the platform's layer values
+     - -79.1
+     - -2.76
+     - -79.1
+     - +31.4
+   * - Placement estimate, values x1.25
+     - -176.4
+     - -14.44
+     - -176.4
+     - -49.1
+   * - Placement estimate, values x1.3
+     - -197.4
+     - -18.15
+     - -197.4
+     - -68.8
+   * - Placement estimate, values x1.5
+     - -299.3
+     - -44.71
+     - -299.3
+     - -151.9
+
+Over every 20th net (3,134 nets with a wire) the extraction gives 1.323 times the wire
+capacitance of the placement estimate (6.332 against 4.785 pF). The Steiner trees of the
+estimate run straight between the pins, and the routes detour round the congested centre and
+climb to the upper layers through via stacks. With the layer values times 1.3 the estimate
+comes within 0.2 ns of the extraction's TNS and 17 ps of its worst slack, so the placement
+and clock-tree stages now estimate with that factor (``placement_rc_scale`` in
+``flow/platform.tcl``).
+
+The global-route estimate needs no factor. The same script, run on the global-route database
+of that run with a new global route of the flow's layers and adjustments, read:
+
+.. code-block:: text
+
+   global-route estimate x1.0    WNS -241.4 ps  TNS -21.64 ns
+   global-route estimate x1.15   WNS -370.1 ps  TNS -50.68 ns
+   global-route estimate x1.3    WNS -511.8 ps  TNS -94.69 ns
+
+That block is the one before the route stage's hold buffers and the ECO, so the comparison is
+approximate, but the estimate at the platform's values is already 27 ps worse than the
+extraction. The global route's paths carry the detours that the Steiner trees miss. The
+earlier gap between the global-route stage's report and the routed block (section Estimate
+and route) then points to the stage's own incremental routes after its repairs, which read
+better than a new route of the same block (-134.0 against -187.7 ps there), rather than to the
+layer values. That was not measured further.

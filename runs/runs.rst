@@ -351,3 +351,65 @@ router's count of violations. Area is standard cells plus macros.
      - 1 (no short)
      - 10,007
      - signoff.rst (ECO on the kept-routes route)
+   * - Global route of the balanced tree (``make signoff THREADS=8``, from the clock-tree
+       checkpoint)
+     - baf922b
+     - global route
+     - -76.6 (global route)
+     - -4.64
+     - -2.3 (global route)
+     - 20
+     - 
+     - 10,107
+     - clock_tree.rst (Balanced tree at global route)
+   * - Placement on the calibrated estimate, timing-driven weights, SC registers moved,
+       loop mapped for 700 and 550 ps, SC registers in a centre box (six placements)
+     - baf922b and one change each (scratch folders)
+     - placement
+     - -19.0 to -128.8 (estimate x1.3)
+     - -0.37 to -18.07
+     - not run
+     - 660 to 2,882
+     - not run
+     - 9,312 to 9,456
+     - placement.rst (Calibrated estimate and the loop's mapping)
+   * - Placement on the calibrated estimate, loop mapped for 550 ps
+     - 5bb4254 (scratch folder)
+     - placement
+     - -78.7 (estimate x1.3; +50.8 at x1.0)
+     - -2.28
+     - not run
+     - 657
+     - not run
+     - 9,312
+     - placement.rst (Calibrated estimate and the loop's mapping)
+   * - Clock tree of that placement (global-route stage stopped for the next row's)
+     - 5bb4254 (scratch folder)
+     - clock tree
+     - -95.0 (estimate x1.3)
+     - -6.91
+     - +1.4
+     - 
+     - 
+     - 
+     - placement.rst (Calibrated estimate and the loop's mapping)
+   * - Placement with the SC registers in the window band
+     - 486ec3d (scratch folder)
+     - placement
+     - +2.9 (estimate x1.3; +77.9 at x1.0)
+     - 0.00
+     - not run
+     - 2,713
+     - not run
+     - 9,477
+     - placement.rst (Calibrated estimate and the loop's mapping)
+   * - Clock tree of that placement
+     - 486ec3d (scratch folder)
+     - clock tree
+     - -40.2 (estimate x1.3)
+     - -2.38
+     - +3.8
+     - 
+     - 
+     - 10,144
+     - placement.rst (Calibrated estimate and the loop's mapping)

@@ -144,6 +144,16 @@ setup went from -63.2 to -15.5 ps and the register skew from 81.0 to 39.4 ps, an
 route from -118.5 to -89.9 ps after repair ([clock-tree record](runs/clock_tree.rst), section
 Early branches delayed). A block routed with them has not been through sign-off yet.
 
+The placement estimate had read the routed block 135 ps too well. Commit 5bb4254 estimates the
+placement's and the clock tree's wires with the platform's values times 1.3, which matches the
+sign-off extraction of a routed block within 0.2 ns of TNS ([routing record](runs/routing.rst),
+section Estimate and extraction), and has synthesis map the head loop's module for the least
+delay that ABC reaches (634 against 955 ps of logic). Commit 486ec3d holds the SC registers to
+the window band under the macro block. On the calibrated estimate the placed block went from
+-123.0 ps (TNS -18.6 ns) to +2.9 ps with no failing endpoint, while the placement's own
+overflow estimate rose from 720 to 2,713 ([placement record](runs/placement.rst), section
+Calibrated estimate and the loop's mapping). That flow has not been routed yet.
+
 ## Status
 
 The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
@@ -207,6 +217,10 @@ Known weaknesses, not yet answered by a test or a run:
   run's final layout, because the ungated tree's routed wires are slower than its estimate (one
   branch took 123.8 ps). The clock-tree and global-route stages now delay the early branches
   (clock-tree record); a block routed with them has not been through sign-off yet.
+- The clock-tree stage's setup repair leaves `scan_en` free, as its hold repair needs, and so
+  starts on scan-enable paths that the functional mode holds at 0: on the calibrated estimate
+  of commit 5bb4254 its worst endpoint before and after repair was a scan-enable pin (-276.5
+  and -126.1 ps). The global-route stage holds `scan_en` at 0 for its setup repair.
 - CI took 2,328 s in a fresh clone of commit 8de8bd8 with an empty HOME (`.ci/run`, 8
   threads) beside a sign-off run and an ECO, and 29 minutes at the release beside two flow
   runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most of
