@@ -217,10 +217,15 @@ report_clock_latency > $build_dir/cts_latency.rpt
 # the platform's list bars with the other xp cells, serve them in fewer cells
 # than buffers.
 # The setup repair is bounded as in the global-route stage: unbounded, it had
-# made no visible progress on 315 endpoints after 38 minutes.
+# made no visible progress on 315 endpoints after 38 minutes. It works with
+# scan_en held at 0, as in the functional mode and as the global-route stage
+# does. With scan_en free, it spent moves on paths from scan_en to the SE
+# pins, which neither mode times, since each holds scan_en constant.
 set start [clock seconds]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 30 \
   -max_iterations 600 -verbose
+unset_case_analysis [get_ports scan_en]
 step_time "Setup repair" $start
 
 set start [clock seconds]

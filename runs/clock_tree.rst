@@ -296,3 +296,56 @@ cells, on global-route parasitics. The overflow stayed at 20 (M2 6, M4 7, M6 7),
 block holds 61,964 cells at 54.8% utilization. The loop and SC cones have the same extent as
 in the release run: the tree does not change the placement. The detailed route of this run
 is recorded in the routing record.
+
+
+Setup repair with scan_en held
+==============================
+
+The setup repair of the clock-tree stage left ``scan_en`` free, so that the hold repair after it
+would see the shift paths. Its worst endpoints were then paths from ``scan_en`` to the SE pins
+(the first line of its table ended on ``u_ring_node.state[0]_reg/SE``), which neither mode
+times, since each holds ``scan_en`` constant. The global-route stage already holds ``scan_en``
+at 0 for its setup repair and frees it for the hold repair. The clock-tree stage now does the
+same.
+
+Both versions ran from the same placement (``make place THREADS=8`` at commit da6838e, which
+repeated the placement of commit 486ec3d to the figure: +2.9 ps, overflow estimate 2,713), side
+by side at 7 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Endpoints at the repair's start
+     - Repair time (s)
+     - Cell area (um2)
+   * - scan_en free (commit da6838e)
+     - -40.2
+     - -2.38
+     - +3.8
+     - 906
+     - 146
+     - 8,305.1
+   * - scan_en held at 0 in the setup repair
+     - -10.5
+     - -0.07
+     - +3.8
+     - 210
+     - 835
+     - 8,303.9
+
+Timing is at SS on the placement estimate at x1.3. The first row repeats the earlier clock-tree
+run of commit 486ec3d exactly (-40.2 ps, -2.38 ns, +3.8 ps), which shows that the stage repeats
+at a fixed thread count. The held version's worst endpoint after repair is
+``u_read_side.u_head_loop.sc_slot_brtag[46]_reg/D``, an SC register.
+
+The global route of commit 486ec3d (the earlier clock tree, scan_en free) reached an overflow of
+196 (M2 51, M4 89, M6 54) and a wirelength of 916 mm in 749 s; its setup repair went from -165.7
+to -31.5 ps (TNS -2.47 ns, 40 endpoints) in 1,200 moves and 5,079 s, with 481 hold endpoints
+left for the hold repair, which had not finished when the machine stopped. Its overflow is ten
+times that of the balanced tree's global route (20): the SC registers' region packs the window
+band, and the detailed route will show whether that overflow clears. The global route of the
+new clock tree has not yet run.
