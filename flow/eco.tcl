@@ -9,7 +9,18 @@ read_corner_liberty
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_flow_dont_use
-set_flow_rc $global_route_rc_scale
+
+# Nets that the repair makes or changes get a placement estimate at the
+# calibrated scale, made here before the extracted parasitics are read over
+# it. Without an estimate the parasitics source stays unset, and the resizer
+# then gives those nets no wire at all: at commit baf922b a BUFx2 of the ECO
+# (net wire26859) drove 59.2 fF once routed, with a slew of 286 ps, and set
+# the final slack to -367.6 ps (sign-off record, section Balanced tree). A
+# scratch session on the placed block of commit da6838e showed that the
+# extracted file replaces the estimate: an estimate at three times the RC
+# followed by a file written at x1.0 gave the x1.0 slack, +77.9 ps.
+set_flow_rc $placement_rc_scale
+estimate_parasitics -placement
 
 proc step_time {name start} {
   utl::info FLW 52 [format "%s took %d s." $name [expr {[clock seconds] - $start}]]

@@ -572,3 +572,38 @@ earlier gap between the global-route stage's report and the routed block (sectio
 and route) then points to the stage's own incremental routes after its repairs, which read
 better than a new route of the same block (-134.0 against -187.7 ps there), rather than to the
 layer values. That was not measured further.
+
+
+Detailed route of the balanced tree
+===================================
+
+``make signoff THREADS=8`` at commit baf922b went on from the global route above (clock-tree
+record, section Balanced tree at global route) through the route, extract, ECO, final and GDS
+stages. The figures below are from that run's logs, read before the machine that held its
+build folder was replaced; the logs themselves did not survive the replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Detailed route
+     - 7,959 s, 10 rounds, 16 violations (3 shorts). Wire by layer (mm): M2 127.2, M3 150.9,
+       M4 145.7, M5 72.2, M6 117.7, M7 58.7
+   * - ECO, routed parasitics from the extract stage
+     - -186.8 ps, TNS -14.96 ns, hold -4.9 ps before repair; -157.4 ps and hold +5.2 ps after
+       it (the repair's own figures), 322 nets touched, detailed route 2,720 s, 1 violation
+   * - Final stage, extracted
+     - -367.6 ps
+
+The final slack is 210 ps worse than the ECO's own figure after repair. The worst paths pass
+one buffer that the ECO's slew repair added, a BUFx2 on net ``wire26859``, which drove 59.2 fF
+once routed, with a slew of 286 ps. The ECO timed its new nets with no wire: it read the
+extracted file without an estimate before it, so the parasitics source of the resizer stayed
+unset, and a net that the resizer makes then gets no parasitics (OpenROAD source,
+``src/est/src/EstimateParasitics.cpp``, ``ensureWireParasitic``, read for this record). The
+ECO stage now makes a placement estimate at the calibrated scale before it reads the extracted
+file. A scratch session on the placed block of commit da6838e showed that the file replaces the
+estimate: an estimate at three times the platform's RC, followed by a file written from an
+estimate at x1.0, gave the x1.0 slack (+77.9 ps), where the x3 estimate alone gave -1,355.8 ps.
+The new ECO has not yet run on a routed block.
