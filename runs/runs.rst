@@ -413,3 +413,35 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 10,144
      - placement.rst (Calibrated estimate and the loop's mapping)
+   * - Detailed route, ECO, final stage and sign-off of the balanced tree
+       (``make signoff THREADS=8``)
+     - baf922b
+     - sign-off (SIGNOFF FAIL, 23 passed)
+     - -367.6 (extracted; -157.4 at the ECO's own estimate)
+     - -20.26
+     - -1.1
+     - 20
+     - 16 after route (3 shorts), 1 after the ECO
+     - 10,122
+     - routing.rst (Detailed route of the balanced tree), signoff.rst (Balanced tree, commit
+       baf922b)
+   * - Global route of the placement with the SC registers in the window band
+     - 486ec3d (scratch folder)
+     - global route, stopped in the hold repair when the machine stopped
+     - -31.5 (global route, after 1,200 moves; -165.7 before)
+     - -2.47
+     - not finished
+     - 196
+     - 
+     - 
+     - clock_tree.rst (Setup repair with scan_en held)
+   * - Clock tree again, with and without scan_en held at 0 in the setup repair
+     - da6838e, and da6838e with the change of the next commit (``make cts THREADS=7``)
+     - clock tree
+     - -40.2 and -10.5 (estimate x1.3)
+     - -2.38 and -0.07
+     - +3.8 and +3.8
+     - 
+     - 
+     - 10,143.7 and 10,142.5
+     - clock_tree.rst (Setup repair with scan_en held)

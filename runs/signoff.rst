@@ -351,3 +351,34 @@ against 21,928 in 2,815), and so the figure. Every one of the 24 runs on each ne
 
 ``runs/final.png`` is the release run's layout picture, written by ``flow/final.tcl`` (final
 stage of commit b31f323).
+
+
+Balanced tree, commit baf922b
+=============================
+
+``make signoff THREADS=8`` at commit baf922b, resumed from that commit's clock-tree checkpoint
+(routing record, section Detailed route of the balanced tree), with ``--record``. The run's
+figures are in ``runs/signoff.csv`` (commit da6838e). Its report folder did not survive the
+replacement of the machine; the figures below were read from it before.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 23 passed; failed: clocks; open: routing, drc, slack,
+   electrical
+
+``clocks`` failed only because its pending row still stood: every clock item passed, port
+skew and clock slew included. The open items:
+
+- routing: 1 violation, M3 spacing between VSS and ``u_compact.g_slot[4].u_x1._0517_`` at
+  (143.812, 22.680) um.
+- drc: V1.S.3, 8 markers.
+- slack: SS -367.6 ps, 311 endpoints, TNS -20.26 ns (the ECO buffer of the routing record);
+  TT -24.7 ps; FF hold -1.1 ps from ``scan_in[21]`` to
+  ``u_station_west.out_data[184]_reg/SI``.
+- electrical: 188 pins over the slew limit at SS (worst 0.890 ns at
+  ``u_compact.g_slot[2].u_x2._0932_/A2``), 146 at TT, 141 at FF.
+
+The project's own checks on the same build: scan flush, timed scan shift, four-state check,
+utilization, SLVT share (12.21%), clock skew (registers 61.7 ps against the bar of 100 ps;
+macros within 21.6 ps of the registers' mean against 50 ps) and the through bus passed. The
+bus plan failed with its 13 misses. The view check did not finish before the machine stopped.

@@ -154,6 +154,19 @@ the window band under the macro block. On the calibrated estimate the placed blo
 overflow estimate rose from 720 to 2,713 ([placement record](runs/placement.rst), section
 Calibrated estimate and the loop's mapping). That flow has not been routed yet.
 
+`make signoff THREADS=8` at commit baf922b routed the balanced tree: SIGNOFF FAIL with 23
+checks passed. Every clock item passed (port registers and clock slew), and the register skew
+fell to 61.7 ps (own bar 100 ps). Setup at SS was -367.6 ps (TNS -20.26 ns), hold -1.1 ps at
+FF on one scan input, 188 pins over the slew limit at SS, one router violation and 8 V1.S.3
+markers ([sign-off record](runs/signoff.rst), section Balanced tree, commit baf922b). The
+setup figure comes from one ECO buffer that drove 59.2 fF: the ECO had timed the nets that it
+made with no wire. The ECO stage now estimates them before it reads the extracted parasitics
+([routing record](runs/routing.rst), section Detailed route of the balanced tree). The
+clock-tree stage now holds `scan_en` at 0 during its setup repair, which took the clock tree of
+commit 486ec3d from -40.2 to -10.5 ps (TNS -2.38 to -0.07 ns) at equal hold and area
+([clock-tree record](runs/clock_tree.rst), section Setup repair with scan_en held). Neither
+change has been through global route, routing or sign-off yet.
+
 ## Status
 
 The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
@@ -213,14 +226,11 @@ Known weaknesses, not yet answered by a test or a run:
 - A setup repair by flavour swap on the routed block crashed OpenROAD in the global router's
   callback when the global router had no routes loaded (routing record). The ECO stage repairs
   no setup.
-- The register skew on clk grew from 81 ps after the clock tree to 133.5 ps on the release
-  run's final layout, because the ungated tree's routed wires are slower than its estimate (one
-  branch took 123.8 ps). The clock-tree and global-route stages now delay the early branches
-  (clock-tree record); a block routed with them has not been through sign-off yet.
-- The clock-tree stage's setup repair leaves `scan_en` free, as its hold repair needs, and so
-  starts on scan-enable paths that the functional mode holds at 0: on the calibrated estimate
-  of commit 5bb4254 its worst endpoint before and after repair was a scan-enable pin (-276.5
-  and -126.1 ps). The global-route stage holds `scan_en` at 0 for its setup repair.
+- The ECO stage has not yet run with its estimate of the nets that it makes, and it repairs in
+  one round: what its detailed route changes is first timed by the final stage. A net that the
+  route makes longer than its estimate can still break slew or setup there.
+- The placement with the SC registers in the window band raised the global-route overflow from
+  20 to 196 (commit 486ec3d, clock-tree record); its detailed route has not run.
 - CI took 2,328 s in a fresh clone of commit 8de8bd8 with an empty HOME (`.ci/run`, 8
   threads) beside a sign-off run and an ECO, and 29 minutes at the release beside two flow
   runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most of
