@@ -38,7 +38,7 @@ GRT_INPUTS := flow/grt.tcl flow/clock_balance.tcl flow/grt_layers.tcl $(LATE_INP
 ROUTE_INPUTS := flow/route.tcl flow/grt_layers.tcl $(LATE_INPUTS)
 EXTRACT_INPUTS := flow/extract.tcl flow/platform.tcl
 ECO_INPUTS := flow/eco.tcl flow/grt_layers.tcl $(LATE_INPUTS)
-FINAL_INPUTS := flow/final.tcl $(LATE_INPUTS)
+FINAL_INPUTS := flow/final.tcl flow/flavour_swap.tcl $(LATE_INPUTS)
 
 define hash_inputs
 	@mkdir -p $(BUILD)
@@ -48,10 +48,11 @@ define hash_inputs
 	  || mv $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs
 endef
 
-# Runs one stage's script, keeps its log and its wall time in seconds
+# Runs one stage's script with the settings given, keeps its log and its wall
+# time in seconds
 define run_stage
 	@start=$$(date +%s); \
-	$(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1).log 2>&1; \
+	$(3) $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1).log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds; \
 	tail -n 40 $(BUILD)/$(1).log; \
@@ -118,7 +119,12 @@ $(BUILD)/route.spef: $(BUILD)/extract.inputs $(BUILD)/route.odb
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/route.spef
 	$(call run_stage,eco,eco)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/eco.odb
+# The final stage swaps threshold flavours on the ECO's routed block, timed on
+# these parasitics
+$(BUILD)/eco.spef: $(BUILD)/extract.inputs $(BUILD)/eco.odb
+	$(call run_stage,extract_eco,extract,EXTRACT_STAGE=eco)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs $(BUILD)/eco.odb $(BUILD)/eco.spef
 	$(call run_stage,final,final)
 
 # GDS: the final DEF streamed with the cells' layouts by the flow's own

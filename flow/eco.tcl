@@ -72,12 +72,16 @@ global_route -start_incremental
 
 # Repair
 # Slew and capacitance first, then hold with scan_en free at a margin of
-# 5 ps. The scan ports have had their buffers since placement. The ECO adds
-# buffers and leaves the routed cells as they are: a setup repair here resized
-# or swapped the flavour of 2,800 cells in a trial, which took the wires off
-# 3,737 nets (routing record, section ECO route). Sign-off's extraction gives
-# higher slews than the flow's: after an ECO that buffered the 69 nets over
-# the limit here, sign-off still found 128 pins over at SS, hence the margin.
+# 10 ps. At 5 ps the ECO of commit baf922b left +5.2 ps of hold by its own
+# figure, and sign-off's extraction then read -1.1 ps at FF on a scan input
+# (scan_in[21] to a station register's SI pin). The scan ports have had their
+# buffers since placement. The ECO adds buffers and leaves the routed cells as
+# they are: a setup repair here resized or swapped the flavour of 2,800 cells
+# in a trial, which took the wires off 3,737 nets (routing record, section ECO
+# route). Setup is taken up by flavour swaps in the final stage, which keep
+# every wire. Sign-off's extraction gives higher slews than the flow's: after
+# an ECO that buffered the 69 nets over the limit here, sign-off still found
+# 128 pins over at SS, hence the margin.
 set start [clock seconds]
 repair_design -slew_margin 20 -cap_margin 20
 step_time "Design repair" $start
@@ -86,7 +90,7 @@ report_step "Design repair"
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_flow_dont_use
 set_case_analysis 0 [get_ports scan_en]
 step_time "Hold repair" $start

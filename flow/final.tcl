@@ -9,6 +9,42 @@ read_corner_liberty
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+proc report_step {name} {
+  utl::info FLW 102 [format "%s: setup %.1f ps, TNS %.2f ns, hold %.1f ps" $name \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+proc wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Flavour swaps on the ECO's routed block
+# The parasitics are those of the ECO's database, extracted in a session of
+# its own. No estimate is made here, so each net keeps its extracted values.
+source $flow_dir/flavour_swap.tcl
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_step "ECO routed"
+set wired [wired_nets]
+set swapped [swap_critical_flavours 10 8 2000]
+for {set round 1} {$round <= 3} {incr round} {
+  if {[restore_hold_flavours $swapped 5 2000] == 0} {
+    break
+  }
+}
+report_step "Flavour swaps"
+if {[wired_nets] != $wired} {
+  utl::error FLW 103 "Nets with wires went from $wired to [wired_nets] in the flavour swaps."
+}
+utl::info FLW 104 "[dict size $swapped] cells swapped to SLVT; $wired nets keep their wires."
+
 # Fill
 # Decaps first, then plain fillers in the gaps that remain. The filler takes
 # each gap's threshold flavour from its neighbours, so every flavour that the
