@@ -71,22 +71,17 @@ source $flow_dir/grt_layers.tcl
 global_route -start_incremental
 
 # Repair
-# Slew and capacitance first, then hold with scan_en free at a margin of
-# 10 ps. At 5 ps the ECO of commit baf922b left +5.2 ps of hold by its own
-# figure, and sign-off's extraction then read -1.1 ps at FF on a scan input
-# (scan_in[21] to a station register's SI pin). The scan ports have had their
-# buffers since placement. The ECO adds buffers and leaves the routed cells as
-# they are: a setup repair here resized or swapped the flavour of 2,800 cells
-# in a trial, which took the wires off 3,737 nets (routing record, section ECO
-# route). Setup is taken up by flavour swaps in the final stage, which keep
-# every wire. Sign-off's extraction gives higher slews than the flow's: after
-# an ECO that buffered the 69 nets over the limit here, sign-off still found
-# 128 pins over at SS, hence the margin.
-set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 20
-step_time "Design repair" $start
-report_step "Design repair"
-
+# Hold only, with scan_en free, at a margin of 10 ps. At 5 ps the ECO of
+# commit baf922b left +5.2 ps of hold by its own figure, and sign-off's
+# extraction then read -1.1 ps at FF on a scan input (scan_in[21] to a
+# station register's SI pin). The ECO adds buffers and leaves the routed cells
+# as they are: a setup repair here resized or swapped the flavour of 2,800
+# cells in a trial, which took the wires off 3,737 nets (routing record,
+# section ECO route). Setup is taken up by flavour swaps in the final stage,
+# which keep every wire. Slew is not repaired here: at commit 7a3ffeb a slew
+# repair before the hold repair buffered 211 long nets and took the wires
+# off 387, and the block rerouted from them read -203.1 ps against -118.6 ps
+# before the ECO (routing record, section ECO with slew repair).
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

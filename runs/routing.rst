@@ -607,3 +607,76 @@ file. A scratch session on the placed block of commit da6838e showed that the fi
 estimate: an estimate at three times the platform's RC, followed by a file written from an
 estimate at x1.0, gave the x1.0 slack (+77.9 ps), where the x3 estimate alone gave -1,355.8 ps.
 The new ECO has not yet run on a routed block.
+
+
+Route of the clock tree with scan_en held, commit 7a3ffeb
+=========================================================
+
+The machine had been replaced again, so the build folder was empty. ``make cts THREADS=12``
+at commit 5b71634 rebuilt synthesis, floorplan, grid, scan, placement and the clock tree. The
+placement repeated the 8-thread runs to the figure (+2.9 ps at x1.3), and the clock tree
+repeated the 7-thread run with scan_en held (-10.5 ps, TNS -0.07 ns, hold +3.8 ps). Then
+``make grt``, ``make route``, the extract stage, ``make eco`` and ``make signoff``, each at
+``THREADS=12`` and each a make call of its own, ran at commit 7a3ffeb (the ECO still with its
+slew repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - Global route and repair
+     - 3,442
+     - overflow 202 (M2 51, M4 69, M6 82); setup -236.8 ps before repair, -43.8 ps after
+       1,200 moves (1,310 cells resized, 216 buffers), -28.4 ps and TNS -0.79 ns in the
+       stage's report after legalization; hold repair stopped after 5 buffers at -12.8 ps
+       (RSZ-0064); 56.0% utilization
+   * - Detailed route
+     - 3,457
+     - 10 rounds: 45,521, 14,708, 13,421, 2,613, 960, 538, 371, 263, 166, 114, 96 violations
+       (48 shorts, 47 of them on M2 to M4 in two spots: x = 89 to 96 um, y = 10 to 26 um in
+       slot 3's X1 cells, and x = 149 um, y = 83 um in the north band)
+   * - Extract
+     - 43
+     - setup -118.6 ps, TNS -7.33 ns, hold -10.0 ps on the extracted routes (ECO's report)
+   * - ECO
+     - 2,474
+     - slew repair: 189 buffers on 211 nets, 14 resized; hold repair: 122 buffers, +10.0 ps;
+       769 nets touched, 387 wires taken off; detailed route stopped twice on DRT-1231 (a
+       flop's SE pin, then a macro's ``waddr_in[2]``), and the third call ended its six rounds
+       at 7,568 violations by its own count
+   * - Final
+     - 189
+     - -203.1 ps and TNS -17.46 ns on the ECO database's extraction; flavour swaps: 511 cells
+       to SLVT in six rounds, -163.4 ps, TNS -8.72 ns, hold +9.5 ps; 65,254 nets kept their
+       wires
+
+The global-route estimate after repair was 90 ps better than the extraction of the detailed
+route (-28.4 against -118.6 ps), against 110 ps at commit baf922b.
+
+The ECO made the block worse by 85 ps. The worst path of the final block runs from
+``u_read_side.u_next_half.valid_reg`` to ``u_read_side.u_head_loop.sc_slot_brtag[46]_reg``
+through ``wire26032``, a BUFx16f that the ECO's slew repair put on a long net. Its routed
+output carries 46.3 fF and takes 301.2 ps of wire delay to the next gate:
+
+.. code-block:: text
+
+     4   46.3   16.4   41.8  771.0 v wire26032/Y (BUFx16f_ASAP7_75t_SL)
+     5    8.1   60.8  301.2 1072.1 v u_read_side.u_head_loop._17463_/Y (OR4x2_ASAP7_75t_SL)
+   ...
+                            -163.4   slack (VIOLATED)
+
+Every cell of that path is SLVT after the swaps, so the swap rounds stop at -163.4 ps. The slew
+repair of the ECO took the wires off 387 long nets that the route had already detoured round
+the crowded columns, and their new routes are longer. The ECO stage now repairs hold only
+(commit of this record). The path also loses 64 ps to the tree: the launching register's clock
+arrives at 492.0 ps and the capturing one's at 427.9 ps.
+
+The router's own count at the end of the ECO (7,568) does not match sign-off's fresh check of
+the same database (15 violations, 6 shorts; sign-off record, section Flavour swaps, commit
+7a3ffeb). The ECO's first call counted 0 violations at 20% of its first round and 4,049 at
+30%, before any retry; the two calls after the DRT-1231 stops started from the markers that
+the stopped call had left. The cause of the router's count was not found. A scratch ECO
+without the placement estimate (so with no slew buffers) counted 302 violations at 30% of its
+first round, at three threads; it was stopped at 50% to free the cores.

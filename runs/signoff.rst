@@ -382,3 +382,49 @@ The project's own checks on the same build: scan flush, timed scan shift, four-s
 utilization, SLVT share (12.21%), clock skew (registers 61.7 ps against the bar of 100 ps;
 macros within 21.6 ps of the registers' mean against 50 ps) and the through bus passed. The
 bus plan failed with its 13 misses. The view check did not finish before the machine stopped.
+
+
+Flavour swaps, commit 7a3ffeb
+=============================
+
+``make signoff THREADS=12`` at commit 7a3ffeb, after the global route, route and ECO of the
+routing record (section Route of the clock tree with scan_en held, commit 7a3ffeb), with
+``--record``. The ECO still had its slew repair; the final stage swapped 511 cells to SLVT.
+The sign-off run took 8.5 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 22 passed; failed: lvs, clocks; open: routing, drc,
+   slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - SS setup -163.4 ps, 116 of 14,379 endpoints, TNS -8.82 ns, from
+       ``u_read_side.u_next_half.valid_reg`` to ``u_read_side.u_head_loop.sc_slot_brtag[46]_reg``
+       (the ECO buffer ``wire26032`` of the routing record); TT +80.9 ps and FF +135.9 ps;
+       hold +26.8 ps at SS, +15.6 ps at TT, +9.5 ps at FF, in both modes. The flow's own
+       figure after the swaps was also -163.4 ps.
+   * - electrical
+     - 69 pins over the slew limit at SS, 60 at TT, 63 at FF (worst 0.605 ns at
+       ``u_read_side.u_head_loop._20618_/A1``); capacitance clean
+   * - routing
+     - 15 violations, 6 of them shorts, on M2 to M4: at x = 116.8 to 117.0 um, y = 79.1 to
+       79.7 um (head loop), x = 89.8 um, y = 10.3 to 15.3 um (slot 3's X1 cells), x = 95.2 um,
+       y = 81.6 um, x = 62.7 um, y = 75.8 um and x = 68.4 um, y = 16.5 um
+   * - lvs
+     - the same 6 shorts
+   * - drc
+     - V1.S.3, 15 markers, in the windows drawn
+   * - clocks
+     - clock slew 107.4 ps at TT (bar 60 ps) on 14 of the 19 sinks of
+       ``clknet_leaf_2_u_read_side.g_bank[0].u_byte_half._0684_`` (a BUFx16f leaf whose sinks
+       span 36.8 um); port skew within 24.0 ps of the mean at every corner (bar 62.5 ps)
+
+The project's own checks on the same build: scan flush, timed scan shift, four-state check,
+utilization, SLVT share (14.92%), clock skew (registers 61.0 ps, bar 100 ps; macros within
+16.0 ps of the registers' mean, bar 50 ps), through bus and the view check passed. The bus
+plan failed with 12 misses (the slots' X2 registers now lie in their area).

@@ -71,8 +71,9 @@ the project needs for every check of its function, timing and layout.
 |---|---|
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage and mutants (the bench fails itself when a throughput, latency or through-bus figure misses its bound), synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
-| `make place`, `cts`, `grt`, `route`, `final` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
+| `make place`, `cts`, `grt`, `route` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
 | `make eco` | slew, capacitance and hold repair of the routed database on the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own; `final` reads its database |
+| `make final` | the extract stage again on the ECO's database, then flavour swaps to SLVT on the paths within 10 ps of setup (`flow/flavour_swap.tcl`, through `replace_cell`, so every wire stands), fill, the final database, netlist, DEF and SPEF |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: GDS, LEF, netlist, the SDC of each mode, and a timing model and SPEF at SS, TT and FF |
 | `make signoff` | the whole flow, `signoff run signoff/ibq.toml --record runs/signoff.csv`, then the project's own checks (`make own-checks`) |
