@@ -680,3 +680,61 @@ the same database (15 violations, 6 shorts; sign-off record, section Flavour swa
 the stopped call had left. The cause of the router's count was not found. A scratch ECO
 without the placement estimate (so with no slew buffers) counted 302 violations at 30% of its
 first round, at three threads; it was stopped at 50% to free the cores.
+
+
+ECO with hold repair only, commit 0a7db07
+=========================================
+
+``make eco`` and ``make signoff`` at ``THREADS=12``, at commit 0a7db07, on the same route
+(section above). The ECO repaired hold only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - ECO
+     - 1,623
+     - 195 hold endpoints, +10.0 ps after repair (RSZ-0032: 10 hold buffers, 1 resized);
+       371 nets touched, 0 wires taken off; detailed route stopped once on DRT-1231 at the
+       same SE pin as before, then six rounds: 876, 476, 426, 372, 351, 344, 343 violations by
+       the router's count
+   * - Final
+     - 206
+     - -118.8 ps and TNS -7.35 ns on the ECO database's extraction, hold +8.6 ps; flavour
+       swaps: 365 cells in five rounds, -94.4 ps, TNS -4.12 ns; 65,058 nets kept their wires
+
+Without the slew buffers the ECO kept the route's setup (-118.6 ps before, -118.8 ps after)
+and the swaps took it to -94.4 ps, which sign-off read to the tenth (section Hold-only ECO,
+commit 0a7db07, of the sign-off record). The routing got worse than with the slew repair:
+sign-off counts 31 shorts against 6. The route stage had left 96 violations (48 shorts), most
+of them in two spots, and the aggressive ECO's reroute of 387 nets through those spots had
+cleared most of them; the hold-only ECO leaves them as routed.
+
+The remaining setup misses are the SC stage of the head loop. The worst path
+(``u_read_side.u_next_half.valid_reg`` to ``u_read_side.u_head_loop.sc_slot_brtag[46]_reg``,
+SS, sign-off's ``setup.rpt``) has every data cell in SLVT after the swaps, and its capture
+clock arrives 61.9 ps before its launch clock: the launching register hangs on the register
+tree behind seven of the global-route stage's delay buffers (490.4 ps), and the SC register on
+the head loop's gated branch (428.5 ps). The routed register arrivals span 415.1 to 476.1 ps
+(own clock-skew check).
+
+The two hot spots of the route:
+
+- x = 89 to 96 um, y = 10 to 26 um, in the X1 cells of slot 3. A box of 8.0 x 8.5 um there
+  holds 284 cells with 41.9 um2 of cell area (62% of the box), against 56% for the block;
+  AO222x2 and AO22x1 cells lead.
+- x = 95 um and x = 149 um, y = 79 to 86 um, in the north band under the head loop's cone.
+
+Both call for lower cell density at placement (padding or a partial blockage over the
+spots), which needs the placement and the stages after it to run again.
+
+Room for useful skew at the SC registers, read on the final database of commit 0a7db07 with
+its own extraction (a scratch OpenSTA session, functional SDC): of the 85 failing endpoints,
+76 are SC registers of the head loop (``sc_slot_brtag`` 32, ``sc_slot_off`` 30,
+``sc_slot_len`` 6, ``sc_slot_brvalid`` 4, ``sc_slot_valid`` 4), 8 are error flags of the byte
+halves and one is a byte half's clock gate. The paths that the SC registers launch (into X1)
+have at least 356.9 ps of setup slack. Hold into them has 14.1 ps on the D pins and 10.4 ps on
+the SI pins. A later SC clock of about 100 ps would close their setup without touching the X1
+paths, but needs about as much hold on their short D and SI paths. That was not tried.

@@ -445,3 +445,38 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 10,143.7 and 10,142.5
      - clock_tree.rst (Setup repair with scan_en held)
+   * - Placement and clock tree again on an empty build folder (``make cts THREADS=12``)
+     - 5b71634
+     - clock tree
+     - +2.9 at placement, -10.5 after the tree (estimate x1.3)
+     - 0.00 and -0.07
+     - +3.8
+     - 
+     - 
+     - 10,142.5
+     - routing.rst (Route of the clock tree with scan_en held, commit 7a3ffeb)
+   * - Global route, route, ECO with slew repair, flavour swaps and sign-off
+       (``make grt``, ``route``, ``eco``, ``signoff``, each with ``THREADS=12``)
+     - 7a3ffeb
+     - sign-off (SIGNOFF FAIL, 22 passed)
+     - -28.4 at global route; -118.6 routed, -203.1 after the ECO, -163.4 after the swaps
+       (extracted; sign-off -163.4)
+     - -0.79, -7.33, -17.46, -8.72 (sign-off -8.82)
+     - +9.5
+     - 202
+     - 96 after route (48 shorts); sign-off 15 (6 shorts) after the ECO
+     - 10,399.3
+     - routing.rst (Route of the clock tree with scan_en held, commit 7a3ffeb), signoff.rst
+       (Flavour swaps, commit 7a3ffeb)
+   * - ECO with hold repair only, flavour swaps and sign-off, on the same route
+       (``make eco``, ``make signoff``, each with ``THREADS=12``)
+     - 0a7db07
+     - sign-off (SIGNOFF FAIL, 22 passed)
+     - -118.8 after the ECO, -94.4 after the swaps (extracted; sign-off -94.4)
+     - -7.35 and -4.12 (sign-off -4.24)
+     - +8.6
+     - 202
+     - 343 by the ECO router's count; sign-off 52 (31 shorts)
+     - 10,348.0
+     - routing.rst (ECO with hold repair only, commit 0a7db07), signoff.rst (Hold-only ECO,
+       commit 0a7db07)

@@ -428,3 +428,53 @@ The project's own checks on the same build: scan flush, timed scan shift, four-s
 utilization, SLVT share (14.92%), clock skew (registers 61.0 ps, bar 100 ps; macros within
 16.0 ps of the registers' mean, bar 50 ps), through bus and the view check passed. The bus
 plan failed with 12 misses (the slots' X2 registers now lie in their area).
+
+
+Hold-only ECO, commit 0a7db07
+=============================
+
+``make signoff THREADS=12`` at commit 0a7db07, on the ECO of the routing record (section ECO
+with hold repair only, commit 0a7db07), with ``--record``. The figures are in
+``runs/signoff.csv``, and the worst setup path is in ``runs/worst_setup_0a7db07.txt``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 22 passed; failed: lvs, clocks; open: routing, drc,
+   slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - SS setup -94.4 ps, 87 of 14,379 endpoints, TNS -4.24 ns, from
+       ``u_read_side.u_next_half.valid_reg`` to ``u_read_side.u_head_loop.sc_slot_brtag[46]_reg``;
+       TT +75.4 ps and FF +132.8 ps; hold +26.8 ps at SS, +15.4 ps at TT, +8.6 ps at FF;
+       shift mode met at every corner
+   * - electrical
+     - 139 pins over the slew limit at SS (worst 0.431 ns at
+       ``u_read_side.g_bank[0].u_byte_half.err[11]_reg/SI``, behind the hold buffer
+       ``hold22675``), 44 at TT, 48 at FF; capacitance clean
+   * - routing
+     - 52 violations, 31 of them shorts, in the two spots of the routing record (x = 89 to
+       96 um, y = 10 to 26 um; x = 95 and 149 um, y = 79 to 86 um); no open
+   * - lvs
+     - 21 shorts (the routing check's shorts, merged by net)
+   * - drc
+     - V1.S.3, 15 markers, in the windows drawn
+   * - clocks
+     - clock slew 108.5 ps at TT (bar 60 ps) on 14 pins of
+       ``clknet_leaf_2_u_read_side.g_bank[0].u_byte_half._0684_``, whose extracted wire has
+       30.1 fF and 3.4 kOhm against 7.8 fF for the same leaf of bank 1; port registers within
+       23.5 ps of the mean (bar 62.5 ps)
+
+Power on the sustained workload is 136.2 mW at TT (107.2 mW of it in the macros), and the
+routed wire is 797,781 um with 1,025,579 vias.
+
+The project's own checks on the same build: scan flush, timed scan shift, four-state check,
+utilization, SLVT share (14.72%), clock skew (registers 61.7 ps, bar 100 ps; macros within
+13.9 ps of the registers' mean, bar 50 ps), through bus and the view check passed. The bus
+plan failed with 12 misses: every bus's layer bar (chunk write 58.7%, bank reads 59.4%, window
+64.1%, slots 29.2%, through bus 30.2% on the planned layers, bar 75%) and the station areas of
+the hold registers, byte halves, mark halves, loop and SC registers, X1 and OUT registers.

@@ -19,27 +19,29 @@ is frozen (see RTL freeze).
 
 ## Targets and measured results
 
-Figures of the release run: `make signoff` on a clean checkout, flow scripts of commit b31f323
-(the stages up to the detailed route unchanged since commit 854e435), [record](runs/signoff.rst).
+Figures of the latest complete run: `make cts THREADS=12` on an empty build folder at commit
+5b71634, then `make grt`, `make route`, the extract stage and a first ECO at commit 7a3ffeb, then
+`make eco` and `make signoff` at commit 0a7db07, all at 12 threads
+([sign-off record](runs/signoff.rst), section Hold-only ECO, commit 0a7db07).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -235.9 ps worst setup slack, 446 of 14,379 endpoints miss (TNS -34.4 ns), all in the head loop's SC stage and the loop; not met | release run |
-| Hold | at FF, 10 ps uncertainty | -30.9 ps at FF (18 endpoints: scan inputs of the head mask and mark halves, the bank reads' hold registers), -14.7 ps at TT, -7.1 ps at SS; not met | release run |
-| Ring clock | 200 MHz, asynchronous | +2,403.6 ps setup, +9.7 ps hold (final stage's report); no ring_clk path fails in the sign-off run | release run |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL; 7.79 to 7.81 on the synthesized and final netlists | release run (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | release run |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | release run |
-| Cells | about 50,000 | 47,500 at synthesis, 61,222 after routing (taps and fill not counted) | release run |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 45.95% at the start, 54.7% after routing | `checks/utilization.tcl`, release run |
-| SLVT share | at most 28% of cells | 12.7% | `checks/slvt_share.tcl`, release run |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, release run |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 133.5 ps on clk, 14.6 ps on ring_clk; macros at most 35.8 ps from the mean; registers not met | `checks/clock_skew.tcl`, release run |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | head mask registers up to 89.3 ps after the mean (67 of 2,260 port registers); clock slew 64.6 ps at TT on one pin; not met | release run |
-| Signal routing | M1 to M7, no violation | 4 router violations after ten rounds (2 shorts on M2); sign-off finds the 2 shorts (LVS) and one DRC class beyond a stock block's (V1.S.3, 11 markers); not met | release run |
-| Static IR drop | within 3% per rail | VDD 2.42%, VSS 2.21% | release run |
-| Slew | Liberty and sign-off limits | 522 pins over at SS, worst 0.459 ns; not met | release run |
-| Power | (no target) | 134.0 mW on the sustained workload, at TT | release run |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -94.4 ps worst setup slack at SS, 87 of 14,379 endpoints miss (TNS -4.24 ns), all in the head loop's SC stage; met at TT (+75.4 ps) and FF (+132.8 ps); not met | 0a7db07 |
+| Hold | at FF, 10 ps uncertainty | +8.6 ps at FF, +15.4 ps at TT, +26.8 ps at SS, both modes; met | 0a7db07 |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 0a7db07 |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 0a7db07 (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 0a7db07 |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 0a7db07 |
+| Cells | about 50,000 | 47,500 at synthesis, 63,711 after routing (taps and fill not counted) | 0a7db07 |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 45.95% at the start, 56.1% after routing | `checks/utilization.tcl`, 0a7db07 |
+| SLVT share | at most 28% of cells | 14.72%, after 365 flavour swaps | `checks/slvt_share.tcl`, 0a7db07 |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, 0a7db07 |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 61.7 ps on clk, 20.5 ps on ring_clk; macros at most 13.9 ps from the mean | `checks/clock_skew.tcl`, 0a7db07 |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | port registers within 23.5 ps of the mean; clock slew 108.5 ps at TT on 14 pins of one leaf net; slew not met | 0a7db07 |
+| Signal routing | M1 to M7, no violation | 52 violations, 31 shorts (LVS: 21 shorted groups), in two crowded spots; DRC: one class beyond a stock block's (V1.S.3, 15 markers); not met | 0a7db07 |
+| Static IR drop | within 3% per rail | VDD 2.27%, VSS 2.35% | 0a7db07 |
+| Slew | Liberty and sign-off limits | 139 pins over at SS, worst 0.431 ns; not met | 0a7db07 |
+| Power | (no target) | 136.2 mW on the sustained workload, at TT | 0a7db07 |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -168,6 +170,18 @@ commit 486ec3d from -40.2 to -10.5 ps (TNS -2.38 to -0.07 ns) at equal hold and 
 ([clock-tree record](runs/clock_tree.rst), section Setup repair with scan_en held). Neither
 change has been through global route, routing or sign-off yet.
 
+The placement with the SC registers in the window band and the clock tree with `scan_en` held
+were routed at commits 7a3ffeb and 0a7db07 ([routing record](runs/routing.rst), sections Route
+of the clock tree with scan_en held and ECO with hold repair only). The global route overflowed
+by 202 and read -28.4 ps after repair; the extracted route read -118.6 ps. The final stage now
+swaps the cells of the paths within 10 ps of setup to their SLVT twins on the routed block,
+timed on the ECO database's own extraction; the swaps keep every wire. With an ECO that also
+repaired slew, sign-off read -163.4 ps, 6 shorts and 69 slew pins (the ECO's slew buffers
+rerouted 387 long nets and lost 85 ps). With the ECO repairing hold only, sign-off read
+-94.4 ps, hold met at every corner, 31 shorts and 139 slew pins. The remaining setup misses
+are the SC stage of the head loop, whose capture clock arrives 61.9 ps before the launch clock
+on the worst path; the shorts lie in two spots of high cell density.
+
 ## Status
 
 The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
@@ -224,14 +238,18 @@ Known weaknesses, not yet answered by a test or a run:
   before. The one that passes, bit 8 of the head chunk's count stuck at 0, can change no output,
   because eight end marks before the seam keep the step in the head chunk. One mutant of the
   current draw lies in the count's logic and is caught by run dry.
-- A setup repair by flavour swap on the routed block crashed OpenROAD in the global router's
-  callback when the global router had no routes loaded (routing record). The ECO stage repairs
-  no setup.
-- The ECO stage has not yet run with its estimate of the nets that it makes, and it repairs in
-  one round: what its detailed route changes is first timed by the final stage. A net that the
-  route makes longer than its estimate can still break slew or setup there.
+- The final stage's flavour swaps go through `replace_cell`, because the resizer's own swap
+  estimates the swapped cells' nets again and drops their extracted values (a trial on the
+  placed block). The swaps skip registers and clock cells, and put back a swapped cell only on
+  a path within 5 ps of hold in the functional mode; the shift mode's hold is not looked at
+  there (sign-off found it met at 0a7db07).
+- The ECO repairs hold only and in one round, so slew stays as routed (139 pins at SS). Its
+  detailed route stops on DRT-1231 at a pin that the repair did not touch, and the call after
+  the stop starts from the stopped call's markers; the router's own count at the end (343 at
+  0a7db07, 7,568 at 7a3ffeb) does not match sign-off's check of the same database (52 and 15),
+  and the cause was not found.
 - The placement with the SC registers in the window band raised the global-route overflow from
-  20 to 196 (commit 486ec3d, clock-tree record); its detailed route has not run.
+  20 to 202, and the route leaves shorts in two spots of high cell density (routing record).
 - CI took 2,328 s in a fresh clone of commit 8de8bd8 with an empty HOME (`.ci/run`, 8
   threads) beside a sign-off run and an ECO, and 29 minutes at the release beside two flow
   runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most of
