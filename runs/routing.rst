@@ -739,8 +739,8 @@ have at least 356.9 ps of setup slack. Hold into them has 14.1 ps on the D pins 
 the SI pins. A later SC clock of about 100 ps would close their setup without touching the X1
 paths, but needs about as much hold on their short D and SI paths. That was not tried.
 
-The V1.S.3 markers of sign-off's DRC (15 at commits 7a3ffeb and 0a7db07) all lie at x = k x
-5.4 um (30.6, 46.8, 52.2, 106.2, 144.0, 149.4, 154.8, 160.2, 165.6 and 208.8 um), where the
+The V1.S.3 markers of sign-off's DRC (15 at commits 7a3ffeb and 0a7db07) all lie on a 5.4 um
+pitch in x (30.6, 46.8, 52.2, 106.2, 144.0, 149.4, 154.8, 160.2, 165.6 and 208.8 um), where the
 grid connects M2 to the M1 rails through three-cut V1 arrays
 (``VIA_via1_2_120_18_1_3_36_36``). Two were traced in the final GDS of commit 0a7db07 with
 KLayout: at (149.4, 14.87) um a signal ``VIA_VIA12`` spans x = 149.400 to 149.418 um and
