@@ -250,7 +250,6 @@ Known weaknesses, not yet answered by a test or a run:
   and the cause was not found.
 - The placement with the SC registers in the window band raised the global-route overflow from
   20 to 202, and the route leaves shorts in two spots of high cell density (routing record).
-- CI took 2,328 s in a fresh clone of commit 8de8bd8 with an empty HOME (`.ci/run`, 8
-  threads) beside a sign-off run and an ECO, and 29 minutes at the release beside two flow
-  runs, over its 20-minute aim; it took 1,158 s alone earlier. Global placement takes most of
-  it.
+- CI took 846 s in a fresh clone of commit ee65552 with an empty HOME (`.ci/run`, 8 threads)
+  with no other run on the machine. Beside flow runs it took 2,328 s (commit 8de8bd8) and 29
+  minutes at the release, over its 20-minute aim. Global placement takes most of it.
