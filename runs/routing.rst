@@ -748,3 +748,11 @@ y = 14.886 to 14.904 um, and the array's last cut spans x = 149.379 to 149.397 u
 y = 14.841 to 14.859 um, so the cuts' corners are 3 nm by 27 nm apart against the rule's
 30 nm; at (144.0, 13.79) um the same pattern repeats. The detailed router does not check this
 rule. The fix lies in the grid's arrays (fewer cuts, or a keep-out for signal V1 beside them).
+
+The leaf net ``clknet_leaf_2_u_read_side.g_bank[0].u_byte_half._0684_``, whose 14 sinks miss
+sign-off's clock slew bar at TT (108.5 ps against 60 ps), has 142.9 um of routed wire in the
+final DEF of commit 0a7db07 (M7 84.8, M6 41.5, M4 6.1, M3 4.7, M2 3.6, M5 2.1 um) for sinks
+that span 36.8 um in x and 2.4 um in y (x = 43.5 to 80.2 um, y = 45.2 to 47.7 um, in the
+macro block's rows). The same leaf of bank 1 has 33.7 um. The router took the net up to M7 and
+round a detour; why was not traced. A non-default rule or a per-net route of that leaf are the
+candidates for the next run.
