@@ -756,3 +756,13 @@ that span 36.8 um in x and 2.4 um in y (x = 43.5 to 80.2 um, y = 45.2 to 47.7 um
 macro block's rows). The same leaf of bank 1 has 33.7 um. The router took the net up to M7 and
 round a detour; why was not traced. A non-default rule or a per-net route of that leaf are the
 candidates for the next run.
+
+A what-if on that database (scratch OpenSTA session, not a flow stage; the new nets on the
+placement estimate at x1.3, the others on the extraction): one buffer put ahead of the 160 SC
+clock pins on each of their 18 leaf nets (``insert_buffer -load_pins``) took setup from -94.4
+to -61.4 ps with BUFx2_ASAP7_75t_L and to -54.5 ps with BUFx4_ASAP7_75t_R (TNS -4.12 to -1.75
+and -1.49 ns), and hold from +8.6 to -14.4 and -14.5 ps, on the D pins of
+``sc_slot_brtag[32]``, ``[60]`` and ``[36]``. Those registers are also setup endpoints, so a
+hold buffer at their D pins would cost setup one for one; the hold repair has to go on the
+short branches of their cones. The later clock alone does not close setup, and the route of
+18 new leaf nets was not tried.
