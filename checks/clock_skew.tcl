@@ -4,6 +4,12 @@ source [file dirname [info script]]/common.tcl
 
 set skew_limit 100.0
 set macro_offset_limit 50.0
+
+# Useful skew planned at the clock-tree stage: the SC registers of the head
+# loop are clocked 80 ps after the other registers. They form a group of
+# their own, held to the same window as the registers, moved by the offset.
+set late_pattern u_read_side.u_head_loop.sc_*_reg
+set late_offset 80.0
 set clock_names {clk ring_clk}
 
 
@@ -84,13 +90,17 @@ foreach clock_name $clock_names {
   }
   set source_port [get_full_name [lindex [get_property $clock sources] 0]]
 
-  set groups [dict create registers {} macros {}]
+  set groups [dict create registers {} late {} macros {}]
   foreach pin [all_registers -clock_pins -clock $clock_name] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    dict lappend groups registers $pin
+    if {[string match $late_pattern [string map {\\ {}} [$inst getName]]]} {
+      dict lappend groups late $pin
+    } else {
+      dict lappend groups registers $pin
+    }
   }
   foreach pin $macro_clock_pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -103,8 +113,8 @@ foreach clock_name $clock_names {
   set misrouted {}
   set untreed 0
   set buffer_depths {}
-  set arrivals [dict create registers {} macros {}]
-  set pin_names [dict create registers {} macros {}]
+  set arrivals [dict create registers {} late {} macros {}]
+  set pin_names [dict create registers {} late {} macros {}]
   dict for {group pins} $groups {
     foreach pin $pins {
       lassign [pin_figures $pin] arrival net
@@ -131,7 +141,7 @@ foreach clock_name $clock_names {
     }
   }
 
-  foreach group {registers macros} {
+  foreach group {registers late macros} {
     set values [dict get $arrivals $group]
     if {[llength $values] == 0} {
       dict set figures $clock_name $group [dict create count 0]
@@ -146,7 +156,7 @@ foreach clock_name $clock_names {
       latest [lindex [dict get $pin_names $group] [lsearch -exact -real $values $maximum]]]
   }
   dict set figures $clock_name pins [dict create \
-    registers [llength [dict get $groups registers]] \
+    registers [expr {[llength [dict get $groups registers]] + [llength [dict get $groups late]]}] \
     macros [llength [dict get $groups macros]]]
   dict set figures $clock_name unclocked $unclocked
   dict set figures $clock_name misrouted $misrouted
@@ -186,11 +196,12 @@ puts "Clock arrival at each clock pin: the active edge, midway between its early
 puts "arrival, so that the 5% derate cancels. Slow corner, $sdc_path with propagated clocks."
 puts "Parasitics: $parasitics."
 puts "Registers are flops; the macros' clock pins are rclk and wclk. Skew = max - min over the registers."
+puts "Late: registers $late_pattern, planned $late_offset ps after the registers' mean."
 puts "design: $path"
 puts ""
 puts [format "%-9s %-10s %6s %9s %9s %9s %9s" clock sinks count "min ps" "mean ps" "max ps" "range ps"]
 foreach clock_name $clock_names {
-  foreach group {registers macros} {
+  foreach group {registers late macros} {
     set row [dict get $figures $clock_name $group]
     if {[dict get $row count] == 0} {
       puts [format "%-9s %-10s %6d" $clock_name $group 0]
@@ -235,6 +246,25 @@ foreach clock_name $clock_names {
   if {[dict get $registers count] > 0} {
     verdict [expr {[dict get $registers range] <= $skew_limit}] \
       [format "%s: register skew %.1f ps (at most %.0f ps)" $clock_name [dict get $registers range] $skew_limit]
+  }
+}
+
+# The late registers stand in the registers' window, moved by the planned
+# offset. They are on clk only.
+set late [dict get $figures clk late]
+set register_count [dict get $figures clk registers count]
+verdict [expr {[dict get $late count] > 0}] "clk: [dict get $late count] late registers ($late_pattern) with an arrival"
+if {[dict get $late count] > 0 && $register_count > 0} {
+  set planned [expr {[dict get $figures clk registers mean] + $late_offset}]
+  set low [expr {$planned - $skew_limit / 2.0}]
+  set high [expr {$planned + $skew_limit / 2.0}]
+  verdict [expr {[dict get $late minimum] >= $low && [dict get $late maximum] <= $high}] \
+    [format "clk: late registers %.1f to %.1f ps, within %.1f to %.1f ps (registers' mean + %.0f ps, +/- %.0f ps)" \
+      [dict get $late minimum] [dict get $late maximum] $low $high $late_offset [expr {$skew_limit / 2.0}]]
+}
+foreach clock_name $clock_names {
+  if {$clock_name ne "clk" && [dict get $figures $clock_name late count] > 0} {
+    verdict 0 "$clock_name: [dict get $figures $clock_name late count] late registers, planned on clk only"
   }
 }
 

@@ -1217,10 +1217,16 @@ nearest leaf of the ungated register tree, so that it stands in for a leaf buffe
 takes the macros off the clock net before the tree is built and adds their buffers after it
 (``flow/cts.tcl``).
 
-The SC registers (slot offsets, lengths, tags, the pass mask) are clocked about 58 ps after the
+The SC registers (slot offsets, lengths, tags, the pass mask) are clocked 80 ps after the
 other registers on purpose. The head loop's longest paths end there, and the SC registers' own
-paths into X1 have most of a cycle to spare. The flow puts two buffers in front of their clock
-pins on each leaf net after the tree is built.
+paths into X1 have most of a cycle to spare (at least 356.9 ps of setup slack at SS on the
+routed block of commit 0a7db07). After the tree is built, the SC registers that share a leaf net
+with other registers get a leaf buffer of their own. The clock-tree and global-route stages then
+put delay buffers ahead of every branch that arrives early against its target: a high
+percentile of the other registers' arrivals, and 80 ps more for the SC registers
+(``flow/clock_balance.tcl``). The hold repair that follows pads the short paths into the SC
+registers. The project's clock-skew check holds the SC registers to the registers' window
+moved by 80 ps.
 
 Clock gates are inferred by synthesis (the Yosys ``clockgate`` pass) from the register enables
 into ``ibq_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_L``. The RTL writes plain

@@ -12,7 +12,9 @@
 # time for its enable. The target is a high percentile of the registers'
 # arrivals before the first round, so that the late branches, which would
 # need faster wires, set it. The caller has estimated the parasitics, names
-# the estimate for later rounds and legalizes the buffers.
+# the estimate for later rounds and legalizes the buffers. Registers that
+# match a pattern of late_sinks are planned later than the target by the
+# offset given with it (useful skew); they are left out of the percentile.
 
 # Clock input of a buffer, inverter or clock gate, else {}
 proc clock_cell_input {inst} {
@@ -68,7 +70,52 @@ proc sink_arrival {pin_name} {
   return $arrival
 }
 
-proc balance_clock_branches {clock_port tolerance percentile buffer_cell prefix estimate} {
+proc late_sink_offset {pin_name late_sinks} {
+  foreach {pattern offset} $late_sinks {
+    if {[string match $pattern [file dirname $pin_name]]} {
+      return $offset
+    }
+  }
+  return 0.0
+}
+
+# Sinks that match a pattern and share their net with other sinks get a
+# buffer of their own, so that their branch can be delayed alone.
+proc separate_clock_sinks {clock_port pattern buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_tree_cells $clock_port] parents sinks
+  set separated 0
+  dict for {driver entries} $sinks {
+    set matched {}
+    foreach entry $entries {
+      lassign $entry kind pin_name
+      if {$kind eq "register" && [string match $pattern [file dirname $pin_name]]} {
+        lappend matched $pin_name
+      }
+    }
+    if {[llength $matched] == 0 || [llength $matched] == [llength $entries]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin_name $matched {
+      set box [[$block findInst [file dirname $pin_name]] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {double($x) / [llength $matched] / $dbu}]
+    set y [expr {double($y) / [llength $matched] / $dbu}]
+    set net [[[$block findInst [file dirname [lindex $matched 0]]] findITerm CLK] getNet]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins $matched] -location [list $x $y] \
+      -buffer_name ${prefix}_$separated -net_name ${prefix}_net_$separated
+    incr separated
+  }
+  utl::info FLW 95 "$separated clock nets of $clock_port split for sinks $pattern."
+}
+
+proc balance_clock_branches {clock_port tolerance percentile buffer_cell prefix estimate {late_sinks {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
@@ -85,10 +132,11 @@ proc balance_clock_branches {clock_port tolerance percentile buffer_cell prefix 
         if {$arrival eq {}} {
           continue
         }
-        if {$kind eq "register"} {
+        set offset [late_sink_offset $pin_name $late_sinks]
+        if {$kind eq "register" && $offset == 0.0} {
           lappend arrivals $arrival
         }
-        lappend sink_times($driver) $arrival
+        lappend sink_times($driver) [expr {$arrival - $offset}]
       }
     }
     set arrivals [lsort -real $arrivals]

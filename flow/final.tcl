@@ -33,7 +33,9 @@ read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
 report_step "ECO routed"
 set wired [wired_nets]
-set swapped [swap_critical_flavours 10 8 2000]
+set swapped [swap_slew_drivers]
+report_step "Slew driver swaps"
+set swapped [dict merge $swapped [swap_critical_flavours 10 8 2000]]
 for {set round 1} {$round <= 3} {incr round} {
   if {[restore_hold_flavours $swapped 5 2000] == 0} {
     break
@@ -59,6 +61,10 @@ foreach flavour $threshold_flavours {
 filler_placement $fill_masters
 global_connect
 check_placement
+
+# The router's keep-outs are no part of the layout.
+source $flow_dir/grid_keepout.tcl
+remove_grid_v1_keepouts
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -91,3 +91,44 @@ proc restore_hold_flavours {swapped margin_ps max_paths} {
     $restored [llength $paths] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   return $restored
 }
+
+# Drivers of the pins over the slew limit go to their SLVT twin, which drives
+# the same wire harder. Returns the swapped cells with their former masters.
+proc swap_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isSequential]} {
+        continue
+      }
+      dict set drivers [get_full_name $inst] [get_name [get_lib_cells -of_objects $inst]]
+    }
+  }
+  set swapped [dict create]
+  dict for {name master} $drivers {
+    set twin [flavour_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    dict set swapped $name $master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  }
+  utl::info FLW 105 [format "%d drivers of pins over the slew limit, %d swapped, %d pins over it now." \
+    [dict size $drivers] [dict size $swapped] [sta::max_slew_violation_count]]
+  return $swapped
+}

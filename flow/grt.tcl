@@ -69,8 +69,10 @@ estimate_parasitics -global_routing
 # The ungated tree's routed wires spread its leaves further: at commit
 # a3888ee its registers arrived from 397 to 500 ps on extracted parasitics,
 # against 371 to 408 ps estimated at the clock-tree stage.
+# The SC registers keep their planned offset (clock-tree stage).
 source $flow_dir/clock_balance.tcl
-balance_clock_branches clk 10.0 90 BUFx4_ASAP7_75t_L grt_clock_delay -global_routing
+set late_sinks [list u_read_side.u_head_loop.sc_*_reg 80.0]
+balance_clock_branches clk 10.0 90 BUFx4_ASAP7_75t_L grt_clock_delay -global_routing $late_sinks
 step_time "Clock balancing" $start
 
 # The detailed route lengthens the long nets again: with no margin here the

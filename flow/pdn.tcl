@@ -13,14 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The M1 rails have no M2 followpins, unlike the platform's own grid: the via
 # stacks from the M5 straps reach M1 through small M2 pads, and the rails carry
-# microamperes over 2.7 um at most. M2 keeps the track over each rail.
+# microamperes over 5.4 um at most. M2 keeps the track over each rail.
+# Each M5 strap's stacks down to the rails put pads on M2 to M4 at every
+# rail of its net, and those to M8 put pads on M6 and M7. At a 5.4 um M5 pitch
+# the route of commit 0a7db07 left its shorts at three of those columns (x =
+# 89.76, 95.16 and 149.16 um) in its densest spots, so the core's M5 straps
+# stand at 10.8 um. The rails' own drop over 5.4 um is below 1 mV.
 # M8 straps are 0.5 um wide, so that the M6 and M7 pads of each stack from M5
 # stay under M6's largest width (0.64 um). At a 5.4 um pitch they cut the M5
 # runs from the macros' pins, which set the drop, to half, and the M9 straps,
 # the block's supply pins, stand at the same pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 0.5 -spacing 2.2 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M5}

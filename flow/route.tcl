@@ -24,6 +24,10 @@ if {$guided_nets == 0} {
 }
 utl::info FLW 90 "$guided_nets nets with the global-route stage's guides."
 
+# V1 keep-outs round the grid's arrays (flow/grid_keepout.tcl)
+source [file dirname [info script]]/grid_keepout.tcl
+add_grid_v1_keepouts 0.030
+
 # The search is bounded to its first rounds. Unbounded, the router left
 # 5,703 violations after four rounds, 2,249 after six and 1,321 after nine,
 # at five minutes a round on 12 threads, from the global route's overflow of
