@@ -107,8 +107,12 @@ proc separate_clock_sinks {clock_port pattern buffer_cell prefix} {
     set x [expr {double($x) / [llength $matched] / $dbu}]
     set y [expr {double($y) / [llength $matched] / $dbu}]
     set net [[[$block findInst [file dirname [lindex $matched 0]]] findITerm CLK] getNet]
+    set load_pins {}
+    foreach pin_name $matched {
+      lappend load_pins [get_pins $pin_name]
+    }
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-      -load_pins [get_pins $matched] -location [list $x $y] \
+      -load_pins $load_pins -location [list $x $y] \
       -buffer_name ${prefix}_$separated -net_name ${prefix}_net_$separated
     incr separated
   }
