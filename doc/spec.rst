@@ -1195,6 +1195,15 @@ width of 0.64 um (the 1.6 um straps of the first grid broke that rule at every s
 straps then take 18.5% of the M6 tracks under them instead of 30%. The M9 straps, which are the
 block's supply pins, stand at 5.4 um too, so that no M8 run is longer than 2.7 um.
 
+Over the standard-cell rows the M5 straps of each rail stand at 10.8 um. Each strap reaches the
+M1 rails of its net through a via stack that puts a pad on M2, M3 and M4 at every such rail,
+and reaches M8 through a stack with pads on M6 and M7, so every strap column takes tracks from
+five signal layers. The cells' own current is small: at 29 mW for all standard cells a rail
+collects about 0.6 uA per um, and over the 5.4 um from the middle of two straps to either strap
+(M1 at 70 ohm per um) it drops under 1 mV. The detailed router does not know the kit's V1
+corner-to-corner rule, so the route stage puts a V1 obstruction 30 nm round each V1 array of the
+grid, and the final stage removes it (``flow/grid_keepout.tcl``).
+
 **Long buses.** The chunk write runs north to south on M5 and M7, the bank reads stay within
 the channels, the window runs east-west on M4 and M6 below the macro block, the slots run north
 to south on M5 and M7, and the through bus runs east-west on M6 across the macro block. Stations
