@@ -5,11 +5,23 @@ source [file dirname [info script]]/common.tcl
 set skew_limit 100.0
 set macro_offset_limit 50.0
 
-# Useful skew planned at the clock-tree stage: the SC registers of the head
-# loop are clocked 80 ps after the other registers. They form a group of
-# their own, held to the same window as the registers, moved by the offset.
+# Useful skew at the SC registers of the head loop. The clock-tree stage
+# plans them 80 ps after the other registers (flow/cts.tcl), and the ECO
+# stage adds four buffers after the head loop's clock gate and two on each
+# leaf of the ungated SC registers (flow/eco.tcl), about 70 and 30 ps by their
+# effect on setup in a trial of the ECO's first steps on the route of commit
+# 7b3fa84. They form a group of their own: each, less its offset, must lie in
+# the same window round the registers' mean as the registers. The first
+# pattern that matches a register gives its offset.
+source $repository_dir/flow/clock_balance.tcl
 set late_pattern u_read_side.u_head_loop.sc_*_reg
-set late_offset 80.0
+set late_sinks {
+  u_read_side.u_head_loop.sc_slot_brtag*_reg 150.0
+  u_read_side.u_head_loop.sc_slot_brvalid*_reg 150.0
+  u_read_side.u_head_loop.sc_slot_len*_reg 150.0
+  u_read_side.u_head_loop.sc_slot_off*_reg 150.0
+  u_read_side.u_head_loop.sc_*_reg 110.0
+}
 set clock_names {clk ring_clk}
 
 
@@ -158,6 +170,8 @@ foreach clock_name $clock_names {
   dict set figures $clock_name pins [dict create \
     registers [expr {[llength [dict get $groups registers]] + [llength [dict get $groups late]]}] \
     macros [llength [dict get $groups macros]]]
+  dict set figures $clock_name late_pins [dict get $pin_names late]
+  dict set figures $clock_name late_arrivals [dict get $arrivals late]
   dict set figures $clock_name unclocked $unclocked
   dict set figures $clock_name misrouted $misrouted
   dict set figures $clock_name untreed $untreed
@@ -196,7 +210,10 @@ puts "Clock arrival at each clock pin: the active edge, midway between its early
 puts "arrival, so that the 5% derate cancels. Slow corner, $sdc_path with propagated clocks."
 puts "Parasitics: $parasitics."
 puts "Registers are flops; the macros' clock pins are rclk and wclk. Skew = max - min over the registers."
-puts "Late: registers $late_pattern, planned $late_offset ps after the registers' mean."
+puts "Late: registers $late_pattern, planned after the registers' mean by:"
+foreach {pattern offset} $late_sinks {
+  puts "  $pattern $offset ps"
+}
 puts "design: $path"
 puts ""
 puts [format "%-9s %-10s %6s %9s %9s %9s %9s" clock sinks count "min ps" "mean ps" "max ps" "range ps"]
@@ -249,18 +266,25 @@ foreach clock_name $clock_names {
   }
 }
 
-# The late registers stand in the registers' window, moved by the planned
-# offset. They are on clk only.
+# The late registers, each less its planned offset, stand in the registers'
+# window. They are on clk only.
 set late [dict get $figures clk late]
 set register_count [dict get $figures clk registers count]
 verdict [expr {[dict get $late count] > 0}] "clk: [dict get $late count] late registers ($late_pattern) with an arrival"
 if {[dict get $late count] > 0 && $register_count > 0} {
-  set planned [expr {[dict get $figures clk registers mean] + $late_offset}]
-  set low [expr {$planned - $skew_limit / 2.0}]
-  set high [expr {$planned + $skew_limit / 2.0}]
-  verdict [expr {[dict get $late minimum] >= $low && [dict get $late maximum] <= $high}] \
-    [format "clk: late registers %.1f to %.1f ps, within %.1f to %.1f ps (registers' mean + %.0f ps, +/- %.0f ps)" \
-      [dict get $late minimum] [dict get $late maximum] $low $high $late_offset [expr {$skew_limit / 2.0}]]
+  set mean [dict get $figures clk registers mean]
+  set low [expr {$mean - $skew_limit / 2.0}]
+  set high [expr {$mean + $skew_limit / 2.0}]
+  set shifted {}
+  foreach pin_name [dict get $figures clk late_pins] arrival [dict get $figures clk late_arrivals] {
+    lappend shifted [list [expr {$arrival - [late_sink_offset $pin_name $late_sinks]}] $pin_name]
+  }
+  set shifted [lsort -real -index 0 $shifted]
+  lassign [lindex $shifted 0] first first_pin
+  lassign [lindex $shifted end] last last_pin
+  verdict [expr {$first >= $low && $last <= $high}] \
+    [format "clk: late registers less their offsets %.1f to %.1f ps (%s, %s), within %.1f to %.1f ps (registers' mean +/- %.0f ps)" \
+      $first $last $first_pin $last_pin $low $high [expr {$skew_limit / 2.0}]]
 }
 foreach clock_name $clock_names {
   if {$clock_name ne "clk" && [dict get $figures $clock_name late count] > 0} {

@@ -349,3 +349,78 @@ left for the hold repair, which had not finished when the machine stopped. Its o
 times that of the balanced tree's global route (20): the SC registers' region packs the window
 band, and the detailed route will show whether that overflow clears. The global route of the
 new clock tree has not yet run.
+
+
+Late clock at the SC registers
+==============================
+
+On the route of commit 0a7db07, 76 of the 85 failing endpoints were SC registers of the head
+loop, and their capture clock arrived 61.9 ps before the launching register's. The paths that the
+SC registers start, into X1, had at least 356.9 ps of setup slack (routing record, section ECO
+with hold repair only). Commit 6a94fae gives the clock balancing of the clock-tree and
+global-route stages a target per register: the SC registers are planned 80 ps after the other
+registers' target (the 90th percentile of their arrivals), and those that shared a leaf net with
+other registers first get a leaf buffer of their own (commit 7b3fa84 repairs that split, which
+had matched no pin in its first form). ``make cts THREADS=14`` at commit 7b3fa84, on the
+placement of the same commit (new power grid, routing record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Hold buffers
+     - SC registers, mean after the other registers (ps)
+   * - Clock tree (x1.3 estimate)
+     - -0.3
+     - -0.27
+     - +5.9
+     - 4,069
+     - +76.2 (430.5 to 458.0 against a mean of 361.3, own clock-skew check)
+   * - Global route, after repair
+     - -72.3
+     - -2.85
+     - -20.0
+     - 601
+     -
+
+The global route's worst path still ends at an SC register (``u_next_half.valid_reg`` to
+``sc_slot_brtag[47]``). Its launching leaf had got two of the global-route stage's delay
+buffers, 82 ps between them, and arrived at 489.8 ps, near the top of the other registers'
+spread (406.2 to 497.9 ps at the slow corner's late arrival); the capture clock arrives at 440.4
+ps with the early derate. The two clock paths share only the root buffer, so the 5% derates
+take about 45 ps from them.
+
+A larger offset was tried in a scratch worktree (not on main), each step at 6 threads on the
+same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Clock-tree stage setup (ps)
+     - Cause of the worst path
+   * - SC registers 160 ps late
+     - -96.6
+     - a 117 ps hold delay cell on the ``slot_ready`` net behind its input buffer, which every
+       clock gate's enable shares; the ungated SC registers (pass mask, slot valid bits) hold
+       through a multiplexer that ``slot_ready`` selects
+   * - and no delay above the head loop's clock gate
+     - -117.2
+     - the same hold cell (``slot_ready`` to X1's clock gate)
+   * - 160 ps behind the gate, 60 ps for the ungated SC registers
+     - -15.7
+     - a 115 ps hold delay cell on the D pin of ``sc_slot_brtag[32]``, where the long path joins
+       the short one
+   * - and a hold repair that keeps 40 ps of setup slack
+     - -3.1 (hold +7.6, 4,119 hold buffers)
+     - ``slot_ready`` to the head loop's clock gate
+
+The last version's global route (overflow 150) ended at -43.0 ps on the head loop's paths back
+into the next half's mark registers, with hold at -41.3 ps on the same registers, which the
+hold repair's setup margin had left; the SC stage stood at -29.9 ps. That was not routed: the
+route of commit 7b3fa84 had already shown a gap of only 34 ps between the global route and the
+extraction, and its ECO could delay the SC registers alone (routing record, section Grid at
+10.8 um and the late SC clock).

@@ -766,3 +766,82 @@ and -1.49 ns), and hold from +8.6 to -14.4 and -14.5 ps, on the D pins of
 hold buffer at their D pins would cost setup one for one; the hold repair has to go on the
 short branches of their cones. The later clock alone does not close setup, and the route of
 18 new leaf nets was not tried.
+
+
+Grid at 10.8 um and the late SC clock
+=====================================
+
+The shorts of the route of commit 0a7db07 sat on three M5 strap columns (x = 89.76, 95.16 and
+149.16 um, the core's straps at 5.4 um). Each M5 strap reaches the M1 rails of its net through a
+stack with pads on M2, M3 and M4 at every such rail, and M8 through a stack with pads on M6 and
+M7, so every strap column takes tracks from five signal layers; where the cells are densest, the
+router ran out of room beside them. The 15 V1.S.3 markers sat at the same stacks, where the
+router put a signal VIA12 diagonally beside the last cut of the grid's V1 array. Commit 6a94fae
+puts the core's M5 straps at 10.8 um for each rail (the macro grid's straps are unchanged), puts
+a V1 obstruction 30 nm round each of the grid's V1 arrays for the route and ECO stages, and
+takes it off in the final stage (``flow/grid_keepout.tcl``). The macro-only drop of the grid
+stays at 1.65% on VSS and 1.62% on VDD (``runs/ir_map.tcl``). Pin access with and without the
+obstructions (``pin_access`` on the clock-tree database, 2 threads) gave the same access points
+(27,413 via access points, no pin without one); the router's shape count on V1 grew by the 5,578
+obstructions, so it reads them.
+
+The whole flow from the placement ran at 14 threads (``make cts``, ``grt``, ``route``, the
+extract stage, each a make call of its own; placement and clock tree at commit 7b3fa84, the
+rest at the same scripts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - Placement
+     - 513
+     - +2.2 ps at the x1.3 estimate; overflow estimate 1,861 in five rounds (2,713 for the
+       placement scripts of commit 486ec3d on the 5.4 um grid)
+   * - Clock tree
+     - 304
+     - -0.3 ps, hold +5.9 ps (clock-tree record, section Late clock at the SC registers)
+   * - Global route and repair
+     - 1,625
+     - overflow 147 (M2 33, M4 54, M6 60), against 202 (M2 51, M4 69, M6 82) at commit
+       7a3ffeb; -72.3 ps, TNS -2.85 ns, hold -20.0 ps after repair and legalization
+   * - Detailed route
+     - 3,841
+     - 10 rounds: 39,805, 12,671, 11,821, 1,463, 467, 218, 128, 89, 68, 68 violations; 52 left
+       after the last round's cleanup (10 shorts, 14 cut shorts on V1 against the
+       obstructions, 8 metal spacing, 14 end-of-line keep-out), against 96 (48 shorts) at commit
+       7a3ffeb. Wire: 795.0 mm (M2 153.7, M3 177.2, M4 177.7, M5 97.0, M6 128.3, M7 61.1 mm)
+   * - Extract
+     - 48
+     - -106.1 ps, TNS -7.32 ns, hold -20.8 ps (the ECO's first report), against -118.6 ps at
+       commit 7a3ffeb
+
+The routed slack is 34 ps below the global route's (-72.3 against -106.1 ps), against 90 ps at
+commit 7a3ffeb. The violations left still gather at strap columns in the densest spots: x = 89.5
+to 90.2 um in the north band (y = 80 to 86 um) and in slot 3's X1 cells (y = 10 to 17 um), and
+single ones at x = 68.3, 79.1 and 100.6 to 100.9 um, all within a few tenths of a micron of an M5
+strap of the new grid. The 14 cut shorts are signal V1 cuts that the router left on the
+obstructions; in the layout each of them lies within 30 nm of a grid cut.
+
+The worst endpoints of the extracted route, by register group (slow corner):
+
+.. code-block:: text
+
+   sc_slot_len        23 endpoints  -106.1 ps      sc_pass_mask       24   -56.5
+   sc_slot_brtag      56             -96.5         head_mask          10   -46.2
+   sc_slot_off        36             -94.4         byte halves' err    9   -30.9 at worst
+   sc_slot_brvalid     7             -89.1         X1 and OUT gates    2    -6.8
+   sc_slot_valid       7             -69.8
+
+A first ECO (hold only, the stage of commit 0a7db07) repaired hold with 17 buffers (+10.0 ps)
+and routed to 50 violations in 1,385 s, but stopped before it wrote its database: its script
+had been edited on disk while it ran, and OpenROAD read the changed file at its last lines
+(``invalid command name "}"``). The stage is not edited during a run since.
+
+Commit 5c25d25 lets the ECO delay the SC registers' clock on the routed block: four
+``BUFx4_ASAP7_75t_L`` on the output net of the head loop's clock gate, next to the gate, so that
+the gate's enable keeps its timing, and two on each leaf net of the ungated SC registers. Their
+hold repair keeps 20 ps of setup slack where it pads, so that its delay stays off the D pins,
+where the long paths join the short ones, and off the ``slot_ready`` net. Clock nets whose
+pins change now lose their wires with the signal nets.
