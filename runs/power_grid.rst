@@ -119,3 +119,23 @@ M5 run is in the specification, section Floorplan.
 analysis and saves OpenROAD's IR-drop heat map of VSS (each picture has its own scale):
 ``ir_grid_old.png`` on the first grid, ``ir_grid_new.png`` on the adopted one (both scaled to
 900 pixels with ImageMagick).
+
+
+Core straps at 10.8 um
+======================
+
+Commit 6a94fae put the core grid's M5 straps at 10.8 um for each rail, to take the via stacks of
+every second strap column off M2 to M4 and M6 to M7 (routing record, section Grid at 10.8 um
+and the late SC clock). The macro grid's straps are unchanged, and the macro load of this study
+gives the same drop as before (1.65% on VSS, 1.62% on VDD).
+
+The sign-off run of commit 2d23ded, with the standard cells' power as well, failed: VSS 3.86%
+(27.0 mV) and VDD 3.57% (25.0 mV), against 2.35% and 2.27% on the 5.4 um grid (sign-off
+record). Every node over 21 mV lies within 1 um of (162.8, 54.5) um. There the rows of the
+14 um channel between bank 1's macro columns 6 and 7 (x = 151.23 to 165.24 um) end at the
+macro's west edge, and the only VSS strap over them stands at x = 154.5 um, 8 um of M1 from
+the cells at the rows' east end, among them the macro's clock buffer. The macro-only study did
+not load the channels' cells, so it could not show this. A grid for the next run must put a
+strap of each rail within a few microns of both ends of every channel row, for example straps
+along the macros' east and west edges from the macro grid with a halo that reaches into the
+channels, while the rows outside the macro block keep the 10.8 um pitch.

@@ -845,3 +845,33 @@ the gate's enable keeps its timing, and two on each leaf net of the ungated SC r
 hold repair keeps 20 ps of setup slack where it pads, so that its delay stays off the D pins,
 where the long paths join the short ones, and off the ``slot_ready`` net. Clock nets whose
 pins change now lose their wires with the signal nets.
+
+``make eco`` and ``make signoff`` at 14 threads (ECO at commit 5c25d25, final stage at the
+scripts of 6a94fae, which commit 2d23ded has unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - ECO
+     - 1,356
+     - -106.1 ps routed; -46.2 ps, TNS -1.07 ns and hold -30.8 ps with the SC registers' later
+       clock (new nets on the x1.3 estimate); hold repair: 377 endpoints, 116 buffers, +10.0 ps,
+       setup unchanged; 702 nets touched, 345 wires taken off; detailed route 1,221 s, no
+       DRT-1231 stop, 7 rounds: 1,325, 239, 206, 39, 35, 35, 15 violations (8 shorts, 3 metal
+       spacing, 4 cut shorts on the obstructions)
+   * - Final
+     - 192
+     - -46.0 ps, TNS -0.99 ns, hold +6.3 ps on the ECO database's extraction; slew drivers: 7
+       of 8 swapped to SLVT, 6 pins over the limit left; flavour swaps: 238 cells in three
+       rounds (+0.6 ps), 3 put back for hold; -6.4 ps, TNS -0.03 ns, hold +6.3 ps; 64,941 nets
+       kept their wires
+
+Sign-off read -18.5 ps at SS, 12.1 ps below the final stage's own figure, on ``slot_ready``
+paths into the byte halves' error flags; the SC stage passes. The router's count at the end of
+the ECO (11 besides the cut shorts on the obstructions) now matches sign-off's check of the
+final database (11 violations, 8 shorts); all lie at the VSS strap column x = 89.76 um in the
+north band. Sign-off's record is in ``runs/signoff.rst`` (section Grid at 10.8 um and the late
+SC clock, commit 2d23ded), with the IR drop that this grid broke.

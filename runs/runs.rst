@@ -480,3 +480,58 @@ router's count of violations. Area is standard cells plus macros.
      - 10,348.0
      - routing.rst (ECO with hold repair only, commit 0a7db07), signoff.rst (Hold-only ECO,
        commit 0a7db07)
+   * - Placement and clock tree on the grid with core M5 straps at 10.8 um, SC registers
+       planned 80 ps late (``make cts THREADS=14``)
+     - 7b3fa84
+     - clock tree
+     - +2.2 at placement, -0.3 after the tree (estimate x1.3)
+     - 0.00 and -0.27
+     - +5.9
+     - 1,861
+     - 
+     - 10,115.2
+     - routing.rst (Grid at 10.8 um and the late SC clock), clock_tree.rst (Late clock at
+       the SC registers)
+   * - SC registers 160 ps late, four versions in a scratch worktree (not on main), 6 threads
+     - scratch
+     - clock tree; global route for the last version
+     - -96.6, -117.2, -15.7 and -3.1 after the tree; -43.0 at global route
+     - 
+     - +7.6; -41.3 at global route
+     - 150
+     - 
+     - 
+     - clock_tree.rst (Late clock at the SC registers)
+   * - Global route and detailed route of that clock tree (``make grt``, ``make route``,
+       ``THREADS=14``)
+     - 7b3fa84
+     - detailed route
+     - -72.3 at global route; -106.1 routed (extracted)
+     - -2.85 and -7.32
+     - -20.0 and -20.8
+     - 147
+     - 52 (10 shorts)
+     - 10,297.9
+     - routing.rst (Grid at 10.8 um and the late SC clock)
+   * - Hold-only ECO on that route
+     - scripts of 0a7db07
+     - ECO, lost at its end (its script was edited while it ran)
+     - -106.1
+     - -7.32
+     - +10.0
+     - 
+     - 50 by the ECO router's count
+     - 
+     - routing.rst (Grid at 10.8 um and the late SC clock)
+   * - ECO with the SC registers' later clock, final stage and sign-off (``make eco``,
+       ``make signoff``, ``THREADS=14``)
+     - 2d23ded
+     - sign-off (SIGNOFF FAIL, 21 passed)
+     - -46.2 after the ECO, -46.0 extracted, -6.4 after the swaps; sign-off -18.5
+     - -0.99 and -0.03 (sign-off -0.105)
+     - +6.3
+     - 147
+     - 15 by the ECO router's count; sign-off 11 (8 shorts)
+     - 10,334.3
+     - routing.rst (Grid at 10.8 um and the late SC clock), signoff.rst (Grid at 10.8 um and
+       the late SC clock, commit 2d23ded)

@@ -478,3 +478,79 @@ utilization, SLVT share (14.72%), clock skew (registers 61.7 ps, bar 100 ps; mac
 plan failed with 12 misses: every bus's layer bar (chunk write 58.7%, bank reads 59.4%, window
 64.1%, slots 29.2%, through bus 30.2% on the planned layers, bar 75%) and the station areas of
 the hold registers, byte halves, mark halves, loop and SC registers, X1 and OUT registers.
+
+
+Grid at 10.8 um and the late SC clock, commit 2d23ded
+=====================================================
+
+``make signoff THREADS=14`` with ``--record``, on the route of the routing record (section Grid
+at 10.8 um and the late SC clock): placement to route at commit 7b3fa84, the ECO with the SC
+registers' later clock at commit 5c25d25, the final stage, the GDS and the project's checks at
+commit 2d23ded (no script of the earlier stages changed in between). The figures are in
+``runs/signoff.csv``, and the worst setup path is in ``runs/worst_setup_2d23ded.txt``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack,
+   clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - At commit 0a7db07
+   * - slack
+     - SS setup -18.5 ps, 6 of 14,379 endpoints, TNS -0.105 ns, from ``slot_ready`` to
+       ``u_read_side.g_bank[0].u_byte_half.err[1]_reg``; TT +89.9 ps, FF +149.9 ps; hold
+       +20.6 ps at SS, +14.9 ps at TT, +6.3 ps at FF; shift mode met at every corner
+     - -94.4 ps, 87 endpoints, TNS -4.24 ns
+   * - electrical
+     - 6 pins over the slew limit at SS (worst 0.472 ns at
+       ``u_read_side.u_head_loop._20149_/A1``), 3 at TT and FF
+     - 139 at SS
+   * - routing
+     - 11 violations: 8 shorts and 3 spacing, all at x = 89.76 to 90.03 um, y = 81.5 to
+       84.2 um, at a VSS strap column in the north band
+     - 52 (31 shorts)
+   * - lvs
+     - 5 shorts (the routing check's shorts, merged by net)
+     - 21
+   * - drc
+     - V1.S.3, 1 marker at (106.00, 44.26) um, in the windows drawn
+     - 15
+   * - ir
+     - VSS 3.86% (27.0 mV), VDD 3.57% (25.0 mV), both at x = 162.4 to 163.1 um, y = 54.3 to
+       54.5 um
+     - VDD 2.27%, VSS 2.35%
+   * - clocks
+     - port skew: the 74 ungated SC registers are port registers (their hold multiplexer takes
+       ``slot_ready``), and the planned late clock puts them up to 136.6 ps after the mean at
+       SS (bar 62.5 ps); clock slew 95.5 ps at TT on 24 pins, worst
+       ``u_read_side.g_bank[1].u_bank_read.hold_lane[111]_reg/CLK``
+     - port skew within 23.5 ps; clock slew 108.5 ps
+
+Power on the sustained workload is 136.0 mW at TT (107.3 mW of it in the macros), and the
+routed wire is 796,060 um with 990,190 vias.
+
+The IR failure is new and comes from the grid change. The drop is local: every node over
+21 mV lies within 1 um of (162.8, 54.5) um, where the rows of the 14 um channel between the
+macro columns 6 and 7 of bank 1 end at the macro's west edge (x = 165.24 um). With the core's
+M5 straps at 10.8 um, the only VSS strap over those rows stands at x = 154.5 um, so the rails
+carry the current of the cells at the rows' east end (the macro's clock buffer
+``macro_clkbuf_16`` and a clock delay buffer among them) over 8 um of M1. At 5.4 um a strap
+stood at about 159.9 um. The grid's drop study had loaded the macros alone, which does not show
+this.
+
+The setup misses are now on ``slot_ready`` paths into the byte halves' error flags, whose cells
+are SLVT already, and the head loop's SC registers pass. The paths' last buffer (``place14114``,
+a ``BUFx3_ASAP7_75t_SL`` on 28.5 fF) takes 152 ps.
+
+The project's own checks on the same build: scan flush, timed scan shift, four-state check,
+utilization (56.05% final), SLVT share (11.30%), clock skew (registers 77.4 ps, bar 100 ps; the
+SC registers less their planned offsets within 428.4 to 471.9 ps against a window of 390.4 to
+490.4 ps; macros within 17.9 ps of the registers' mean, bar 50 ps) and the through bus passed.
+The bus plan failed with 12 misses, as before. The view check failed on one figure at every
+corner: the timing model's clock-to-output of ``chk_credit`` is shorter than the design's by
+4.8 to 5.0 ps at SS, 5.2 to 5.5 ps at TT and 5.9 to 6.2 ps at FF, against its tolerance of
+5.0 ps; the cause was not traced.

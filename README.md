@@ -12,36 +12,37 @@ resolved-branch bus passes through in exactly two cycles. The block is built fla
 ![The routed block: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
 
 The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
-checkout through every stage to a final database and GDS. Its sign-off run ends in SIGNOFF
-FAIL, on a stale pending row of a check that now passes, with setup, hold, routing, DRC, LVS,
-clock and slew items open; every open item is listed in `signoff/pending` (see Status). The RTL
-is frozen (see RTL freeze).
+checkout through every stage to a final database and GDS. The latest sign-off run (commit
+2d23ded) ends in SIGNOFF FAIL, with IR drop failed and setup, routing, DRC, LVS, clock and
+slew items open; every open item is listed in `signoff/pending` (see Status). The RTL is frozen
+(see RTL freeze).
 
 ## Targets and measured results
 
-Figures of the latest complete run: `make cts THREADS=12` on an empty build folder at commit
-5b71634, then `make grt`, `make route`, the extract stage and a first ECO at commit 7a3ffeb, then
-`make eco` and `make signoff` at commit 0a7db07, all at 12 threads
-([sign-off record](runs/signoff.rst), section Hold-only ECO, commit 0a7db07).
+Figures of the latest complete run: `make cts`, `make grt`, `make route` and the extract stage
+at commit 7b3fa84, then `make eco` and `make signoff` at commit 2d23ded, all at 14 threads, on
+the build folder of the previous run's synthesis and floorplan, whose scripts did not change
+([sign-off record](runs/signoff.rst), section Grid at 10.8 um and the late SC clock, commit
+2d23ded).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -94.4 ps worst setup slack at SS, 87 of 14,379 endpoints miss (TNS -4.24 ns), all in the head loop's SC stage; met at TT (+75.4 ps) and FF (+132.8 ps); not met | 0a7db07 |
-| Hold | at FF, 10 ps uncertainty | +8.6 ps at FF, +15.4 ps at TT, +26.8 ps at SS, both modes; met | 0a7db07 |
-| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 0a7db07 |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 0a7db07 (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 0a7db07 |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 0a7db07 |
-| Cells | about 50,000 | 47,500 at synthesis, 63,711 after routing (taps and fill not counted) | 0a7db07 |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 45.95% at the start, 56.1% after routing | `checks/utilization.tcl`, 0a7db07 |
-| SLVT share | at most 28% of cells | 14.72%, after 365 flavour swaps | `checks/slvt_share.tcl`, 0a7db07 |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, 0a7db07 |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 61.7 ps on clk, 20.5 ps on ring_clk; macros at most 13.9 ps from the mean | `checks/clock_skew.tcl`, 0a7db07 |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | port registers within 23.5 ps of the mean; clock slew 108.5 ps at TT on 14 pins of one leaf net; slew not met | 0a7db07 |
-| Signal routing | M1 to M7, no violation | 52 violations, 31 shorts (LVS: 21 shorted groups), in two crowded spots; DRC: one class beyond a stock block's (V1.S.3, 15 markers); not met | 0a7db07 |
-| Static IR drop | within 3% per rail | VDD 2.27%, VSS 2.35% | 0a7db07 |
-| Slew | Liberty and sign-off limits | 139 pins over at SS, worst 0.431 ns; not met | 0a7db07 |
-| Power | (no target) | 136.2 mW on the sustained workload, at TT | 0a7db07 |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -18.5 ps worst setup slack at SS, 6 of 14,379 endpoints miss (TNS -0.105 ns), `slot_ready` into the byte halves' error flags; met at TT (+89.9 ps) and FF (+149.9 ps); not met | 2d23ded |
+| Hold | at FF, 10 ps uncertainty | +6.3 ps at FF, +14.9 ps at TT, +20.6 ps at SS, both modes; met | 2d23ded |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 2d23ded |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 2d23ded (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 2d23ded |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 2d23ded |
+| Cells | about 50,000 | 47,500 at synthesis, 63,594 after routing (taps and fill not counted) | 2d23ded |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.05% after routing | `checks/utilization.tcl`, 2d23ded |
+| SLVT share | at most 28% of cells | 11.30%, after 245 flavour swaps | `checks/slvt_share.tcl`, 2d23ded |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, 2d23ded |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean, SC registers less their planned offsets in the registers' window) | registers 77.4 ps on clk, 12.8 ps on ring_clk; SC registers within the window; macros at most 17.9 ps from the mean | `checks/clock_skew.tcl`, 2d23ded |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the 74 ungated SC registers, which are port registers, up to 136.6 ps after the mean at SS; clock slew 95.5 ps at TT on 24 pins; not met | 2d23ded |
+| Signal routing | M1 to M7, no violation | 11 violations, 8 shorts (LVS: 5 shorted groups), at one strap column in the north band; DRC: one class beyond a stock block's (V1.S.3, 1 marker); not met | 2d23ded |
+| Static IR drop | within 3% per rail | VSS 3.86%, VDD 3.57%, at the end of one macro channel's rows; not met (2.35% and 2.27% on the earlier grid, 0a7db07) | 2d23ded |
+| Slew | Liberty and sign-off limits | 6 pins over at SS, worst 0.472 ns; not met | 2d23ded |
+| Power | (no target) | 136.0 mW on the sustained workload, at TT | 2d23ded |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -74,8 +75,8 @@ the project needs for every check of its function, timing and layout.
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage and mutants (the bench fails itself when a throughput, latency or through-bus figure misses its bound), synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
 | `make place`, `cts`, `grt`, `route` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
-| `make eco` | slew, capacitance and hold repair of the routed database on the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own; `final` reads its database |
-| `make final` | the extract stage again on the ECO's database, then flavour swaps to SLVT on the paths within 10 ps of setup (`flow/flavour_swap.tcl`, through `replace_cell`, so every wire stands), fill, the final database, netlist, DEF and SPEF |
+| `make eco` | on the routed database, with the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own: a later clock at the SC registers and hold repair; `final` reads its database |
+| `make final` | the extract stage again on the ECO's database, then flavour swaps to SLVT of the drivers of pins over the slew limit and on the paths within 10 ps of setup (`flow/flavour_swap.tcl`, through `replace_cell`, so every wire stands), fill, the final database, netlist, DEF and SPEF |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: GDS, LEF, netlist, the SDC of each mode, and a timing model and SPEF at SS, TT and FF |
 | `make signoff` | the whole flow, `signoff run signoff/ibq.toml --record runs/signoff.csv`, then the project's own checks (`make own-checks`) |
@@ -182,6 +183,24 @@ rerouted 387 long nets and lost 85 ps). With the ECO repairing hold only, sign-o
 are the SC stage of the head loop, whose capture clock arrives 61.9 ps before the launch clock
 on the worst path; the shorts lie in two spots of high cell density.
 
+Commit 6a94fae puts the core's M5 straps at 10.8 um for each rail, because those shorts sat on
+the strap columns, whose via stacks put pads on five signal layers, and keeps signal V1 30 nm
+from the grid's V1 arrays by obstructions during routing. The clock balancing plans the SC
+registers 80 ps late, and the ECO of commit 5c25d25 delays them further on the routed block
+(four buffers after the head loop's clock gate, two on each leaf of the ungated SC registers).
+The final stage swaps the drivers of pins over the slew limit to SLVT. Run from the placement
+to sign-off at 14 threads ([routing record](runs/routing.rst), section Grid at 10.8 um and the
+late SC clock): global-route overflow 147 against 202, the routed slack 34 ps below the global
+route's against 90 ps, and sign-off at commit 2d23ded read setup -18.5 ps at SS on 6 endpoints
+(the SC stage passes), hold met, 11 routing violations with 8 shorts at one strap column, one
+V1.S.3 marker and 6 slew pins. The grid change broke the IR drop (VSS 3.86%), at the end of one
+macro channel's rows, 8 um of M1 from their only strap
+([power grid record](runs/power_grid.rst), section Core straps at 10.8 um). The ungated SC
+registers are port registers, so their late clock fails the port skew bar (136.6 ps after the
+mean). A larger planned offset for the SC registers (160 ps) was tried at the clock tree and
+global route and left the head loop's own paths at -43.0 ps
+([clock-tree record](runs/clock_tree.rst), section Late clock at the SC registers).
+
 ## Status
 
 The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
@@ -243,13 +262,23 @@ Known weaknesses, not yet answered by a test or a run:
   placed block). The swaps skip registers and clock cells, and put back a swapped cell only on
   a path within 5 ps of hold in the functional mode; the shift mode's hold is not looked at
   there (sign-off found it met at 0a7db07).
-- The ECO repairs hold only and in one round, so slew stays as routed (139 pins at SS). Its
-  detailed route stops on DRT-1231 at a pin that the repair did not touch, and the call after
-  the stop starts from the stopped call's markers; the router's own count at the end (343 at
-  0a7db07, 7,568 at 7a3ffeb) does not match sign-off's check of the same database (52 and 15),
-  and the cause was not found.
+- The ECO delays the SC registers' clock and repairs hold only, in one round; slew is taken
+  up by the final stage's flavour swaps of slew drivers (6 pins left at SS at 2d23ded). At
+  0a7db07 and 7a3ffeb its detailed route stopped on DRT-1231 at a pin that the repair did not
+  touch, and the router's own count at the end (343 and 7,568) did not match sign-off's check
+  of the same database (52 and 15); at 2d23ded it did not stop and the counts agree (11 besides
+  the cut shorts on the obstructions), but the earlier mismatch's cause was not found.
+- The ECO's SC clock buffers are counted, not timed, into the clock-skew check's planned
+  offsets: 150 ps behind the head loop's gate and 110 ps for the ungated SC registers are the
+  clock-tree stage's 80 ps plus the buffers' effect on setup in a trial of the ECO's first
+  steps (about 70 and 30 ps).
+- A flow stage's script must not be edited while the stage runs: OpenROAD read the changed
+  file at the end of the hold-only ECO of this session's route, which stopped before it wrote
+  its database.
 - The placement with the SC registers in the window band raised the global-route overflow from
-  20 to 202, and the route leaves shorts in two spots of high cell density (routing record).
+  20 to 202; with the core's M5 straps at 10.8 um it is 147, and the route's shorts gather at
+  one strap column in the north band (routing record).
 - CI took 846 s in a fresh clone of commit ee65552 with an empty HOME (`.ci/run`, 8 threads)
-  with no other run on the machine. Beside flow runs it took 2,328 s (commit 8de8bd8) and 29
+  with no other run on the machine, and 1,033 s in a fresh clone of commit d8a9b64 beside a
+  flow run at 14 threads. Beside heavier flow runs it took 2,328 s (commit 8de8bd8) and 29
   minutes at the release, over its 20-minute aim. Global placement takes most of it.
