@@ -1204,6 +1204,12 @@ collects about 0.6 uA per um, and over the 5.4 um from the middle of two straps 
 corner-to-corner rule, so the route stage puts a V1 obstruction 30 nm round each V1 array of the
 grid, and the final stage removes it (``flow/grid_keepout.tcl``).
 
+At this pitch the rows of the channel between bank 1's macro columns 6 and 7 ended 8 um of M1
+from their only strap of each rail, and the cells there (a macro's clock buffer among them)
+drew 3.86% of drop on VSS in the sign-off run of commit 2d23ded. The ECO stage therefore adds
+a second strap column of each rail in that channel, 5.4 um east of the first, with its via
+stacks; the grid script does not yet give every channel that strap.
+
 **Long buses.** The chunk write runs north to south on M5 and M7, the bank reads stay within
 the channels, the window runs east-west on M4 and M6 below the macro block, the slots run north
 to south on M5 and M7, and the through bus runs east-west on M6 across the macro block. Stations

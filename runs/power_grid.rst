@@ -139,3 +139,9 @@ not load the channels' cells, so it could not show this. A grid for the next run
 strap of each rail within a few microns of both ends of every channel row, for example straps
 along the macros' east and west edges from the macro grid with a halo that reaches into the
 channels, while the rows outside the macro block keep the 10.8 um pitch.
+
+Commit bf1c1d0 copies that channel's strap of each rail 5.4 um east, with its via stacks, as an
+ECO step on the routed block. The sign-off run of that commit reads VDD 2.75% (19.2 mV, at
+(127.4, 54.3) um) and VSS 2.52% (17.6 mV, at (127.5, 54.5) um), both in another channel's rows,
+within the 3% limit. The fix belongs in ``flow/pdn.tcl`` for the next full run, for every
+channel at once.

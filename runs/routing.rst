@@ -875,3 +875,34 @@ the ECO (11 besides the cut shorts on the obstructions) now matches sign-off's c
 final database (11 violations, 8 shorts); all lie at the VSS strap column x = 89.76 um in the
 north band. Sign-off's record is in ``runs/signoff.rst`` (section Grid at 10.8 um and the late
 SC clock, commit 2d23ded), with the IR drop that this grid broke.
+
+Commit bf1c1d0 adds a second strap column of each rail to the macro channel whose rows broke
+the IR limit at commit 2d23ded (power grid record, section Core straps at 10.8 um): the ECO
+copies the channel's VDD and VSS straps 5.4 um east over the macro block's height, with their
+via stacks (273 and 274 vias) and V1 keep-outs round the new V1 arrays, before its repairs.
+``make eco`` and ``make signoff`` at 14 threads on the same route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - ECO
+     - 1,122
+     - repairs as at commit 2d23ded (116 hold buffers, +10.0 ps, 345 wires taken off);
+       detailed route 962 s, 7 rounds: 2,305, 1,219, 1,186, 358, 38, 33, 33 violations, none at
+       the new straps (22 at x = 89 um and 5 at x = 90 um in the north band, 5 at x = 67 to 68 um,
+       one at x = 112 um)
+   * - Final
+     - 173
+     - -6.3 ps, TNS -0.03 ns, hold +6.3 ps after 245 swaps to SLVT, as before
+   * - Sign-off
+     - 
+     - IR drop passes (VDD 2.75%, VSS 2.52%); 25 routing violations (8 shorts), against 11 at
+       commit 2d23ded
+
+The router moved the signal wires off the new straps, but its rounds left more violations in
+the north band's hot spot at x = 89.76 um than the ECO of commit 2d23ded did. That spot is the
+next route's work: the strap column there crosses the densest rows of the write side and the
+head loop's cone.

@@ -535,3 +535,15 @@ router's count of violations. Area is standard cells plus macros.
      - 10,334.3
      - routing.rst (Grid at 10.8 um and the late SC clock), signoff.rst (Grid at 10.8 um and
        the late SC clock, commit 2d23ded)
+   * - ECO with straps added in one macro channel, final stage and sign-off (``make eco``,
+       ``make signoff``, ``THREADS=14``)
+     - bf1c1d0
+     - sign-off (SIGNOFF FAIL, 21 passed, ir only on its pending row)
+     - -6.3 after the swaps; sign-off -18.9
+     - -0.03 (sign-off -0.107)
+     - +6.3
+     - 147
+     - 33 by the ECO router's count; sign-off 25 (8 shorts)
+     - 10,334.3
+     - routing.rst (Grid at 10.8 um and the late SC clock), signoff.rst (Channel straps by
+       ECO, commit bf1c1d0)

@@ -7,11 +7,11 @@ ibq,core_area_um2,18438.5
 ibq,die_area_um2,19752.3
 ibq,excepted_endpoints,144
 ibq,exceptions,16
-ibq,hold_slack_ns,0.006277
+ibq,hold_slack_ns,0.006284
 ibq,max_delays_ns,1.25
 ibq,period_ns,1.25
-ibq,power_mw,136.044
-ibq,setup_slack_ns,-0.018524
+ibq,power_mw,136.045
+ibq,setup_slack_ns,-0.018908
 ibq,synth_cells,47500
 ibq,timed_endpoints,31422
-ibq,wire_length_um,796060
+ibq,wire_length_um,796144

@@ -554,3 +554,54 @@ The bus plan failed with 12 misses, as before. The view check failed on one figu
 corner: the timing model's clock-to-output of ``chk_credit`` is shorter than the design's by
 4.8 to 5.0 ps at SS, 5.2 to 5.5 ps at TT and 5.9 to 6.2 ps at FF, against its tolerance of
 5.0 ps; the cause was not traced.
+
+
+Channel straps by ECO, commit bf1c1d0
+=====================================
+
+``make eco`` and ``make signoff THREADS=14`` at commit bf1c1d0, on the same route as the section
+above; the ECO adds a second strap column of each rail in the macro channel that broke the IR
+limit (routing record, end of section Grid at 10.8 um and the late SC clock). The figures are in
+``runs/signoff.csv``, and the worst setup path is in ``runs/worst_setup_bf1c1d0.txt``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ibq (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack,
+   clocks, electrical
+
+The ir check passes both rails (VDD 2.75%, VSS 2.52%) and fails only on its pending row, which
+is removed after this run. The other items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - SS setup -18.9 ps, 6 of 14,379 endpoints, TNS -0.107 ns, ``slot_ready`` to
+       ``u_read_side.g_bank[0].u_byte_half.err[1]_reg``; TT +90.0 ps, FF +150.0 ps; hold
+       +19.9 ps at SS, +14.9 ps at TT, +6.3 ps at FF; shift mode met
+   * - electrical
+     - 8 pins over the slew limit at SS (worst 0.472 ns), 3 at TT and FF
+   * - routing
+     - 25 violations: 8 shorts (M2 5, M4 3), 6 metal spacing, 10 end-of-line, 1 cut spacing;
+       all but two at x = 67.7 to 68.4 um and 89.1 to 90.2 um, y = 80.7 to 85.3 um in the north
+       band; the others at (112.86, 40.88) um and (89.76, 20.13) um
+   * - lvs
+     - 5 shorts (the routing check's shorts, merged by net)
+   * - drc
+     - V1.S.3, 1 marker at (106.00, 44.26) um, in the windows drawn
+   * - clocks
+     - port skew 136.8 ps at SS on the 74 ungated SC registers (bar 62.5 ps); clock slew
+       95.5 ps at TT on 24 pins
+
+Power on the sustained workload is 136.0 mW at TT (107.3 mW in the macros); the routed wire is
+796,144 um with 990,779 vias.
+
+The project's own checks gave the same verdicts as at commit 2d23ded: scan flush, timed scan
+shift, four-state check, utilization (56.05%), SLVT share (11.30%), clock skew (registers
+78.0 ps; SC registers less their offsets 428.4 to 472.0 ps in a window of 390.4 to 490.4 ps;
+the same check failed the clock-tree database of commit 7b3fa84, whose SC registers have only
+the clock-tree stage's offset, at 280.5 ps) and through bus passed; the bus plan failed with 12
+misses, and the view check on ``chk_credit``'s clock-to-output (4.8 to 6.2 ps against a
+tolerance of 5.0 ps).

@@ -13,36 +13,35 @@ resolved-branch bus passes through in exactly two cycles. The block is built fla
 
 The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
 checkout through every stage to a final database and GDS. The latest sign-off run (commit
-2d23ded) ends in SIGNOFF FAIL, with IR drop failed and setup, routing, DRC, LVS, clock and
-slew items open; every open item is listed in `signoff/pending` (see Status). The RTL is frozen
+bf1c1d0) ends in SIGNOFF FAIL with setup, routing, DRC, LVS, clock and slew items open (its
+one failed check, ir, passes both rails and failed only on a pending row that is now removed); every open item is listed in `signoff/pending` (see Status). The RTL is frozen
 (see RTL freeze).
 
 ## Targets and measured results
 
 Figures of the latest complete run: `make cts`, `make grt`, `make route` and the extract stage
-at commit 7b3fa84, then `make eco` and `make signoff` at commit 2d23ded, all at 14 threads, on
+at commit 7b3fa84, then `make eco` and `make signoff` at commit bf1c1d0, all at 14 threads, on
 the build folder of the previous run's synthesis and floorplan, whose scripts did not change
-([sign-off record](runs/signoff.rst), section Grid at 10.8 um and the late SC clock, commit
-2d23ded).
+([sign-off record](runs/signoff.rst), section Channel straps by ECO, commit bf1c1d0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -18.5 ps worst setup slack at SS, 6 of 14,379 endpoints miss (TNS -0.105 ns), `slot_ready` into the byte halves' error flags; met at TT (+89.9 ps) and FF (+149.9 ps); not met | 2d23ded |
-| Hold | at FF, 10 ps uncertainty | +6.3 ps at FF, +14.9 ps at TT, +20.6 ps at SS, both modes; met | 2d23ded |
-| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 2d23ded |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 2d23ded (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 2d23ded |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 2d23ded |
-| Cells | about 50,000 | 47,500 at synthesis, 63,594 after routing (taps and fill not counted) | 2d23ded |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.05% after routing | `checks/utilization.tcl`, 2d23ded |
-| SLVT share | at most 28% of cells | 11.30%, after 245 flavour swaps | `checks/slvt_share.tcl`, 2d23ded |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, 2d23ded |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean, SC registers less their planned offsets in the registers' window) | registers 77.4 ps on clk, 12.8 ps on ring_clk; SC registers within the window; macros at most 17.9 ps from the mean | `checks/clock_skew.tcl`, 2d23ded |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the 74 ungated SC registers, which are port registers, up to 136.6 ps after the mean at SS; clock slew 95.5 ps at TT on 24 pins; not met | 2d23ded |
-| Signal routing | M1 to M7, no violation | 11 violations, 8 shorts (LVS: 5 shorted groups), at one strap column in the north band; DRC: one class beyond a stock block's (V1.S.3, 1 marker); not met | 2d23ded |
-| Static IR drop | within 3% per rail | VSS 3.86%, VDD 3.57%, at the end of one macro channel's rows; not met (2.35% and 2.27% on the earlier grid, 0a7db07) | 2d23ded |
-| Slew | Liberty and sign-off limits | 6 pins over at SS, worst 0.472 ns; not met | 2d23ded |
-| Power | (no target) | 136.0 mW on the sustained workload, at TT | 2d23ded |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -18.9 ps worst setup slack at SS, 6 of 14,379 endpoints miss (TNS -0.107 ns), `slot_ready` into the byte halves' error flags; met at TT (+90.0 ps) and FF (+150.0 ps); not met | bf1c1d0 |
+| Hold | at FF, 10 ps uncertainty | +6.3 ps at FF, +14.9 ps at TT, +19.9 ps at SS, both modes; met | bf1c1d0 |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | bf1c1d0 |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | bf1c1d0 (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | bf1c1d0 |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | bf1c1d0 |
+| Cells | about 50,000 | 47,500 at synthesis, 63,594 after routing (taps and fill not counted) | bf1c1d0 |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.05% after routing | `checks/utilization.tcl`, bf1c1d0 |
+| SLVT share | at most 28% of cells | 11.30%, after 245 flavour swaps | `checks/slvt_share.tcl`, bf1c1d0 |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, bf1c1d0 |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean, SC registers less their planned offsets in the registers' window) | registers 78.0 ps on clk, 12.8 ps on ring_clk; SC registers within the window; macros at most 17.9 ps from the mean | `checks/clock_skew.tcl`, bf1c1d0 |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the 74 ungated SC registers, which are port registers, up to 136.8 ps after the mean at SS; clock slew 95.5 ps at TT on 24 pins; not met | bf1c1d0 |
+| Signal routing | M1 to M7, no violation | 25 violations, 8 shorts (LVS: 5 shorted groups), at two strap columns in the north band; DRC: one class beyond a stock block's (V1.S.3, 1 marker); not met | bf1c1d0 |
+| Static IR drop | within 3% per rail | VDD 2.75%, VSS 2.52%, with straps added by ECO in one macro channel (3.57% and 3.86% without them at 2d23ded); met | bf1c1d0 |
+| Slew | Liberty and sign-off limits | 8 pins over at SS, worst 0.472 ns; not met | bf1c1d0 |
+| Power | (no target) | 136.0 mW on the sustained workload, at TT | bf1c1d0 |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -75,7 +74,7 @@ the project needs for every check of its function, timing and layout.
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage and mutants (the bench fails itself when a throughput, latency or through-bus figure misses its bound), synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
 | `make place`, `cts`, `grt`, `route` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
-| `make eco` | on the routed database, with the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own: a later clock at the SC registers and hold repair; `final` reads its database |
+| `make eco` | on the routed database, with the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own: a second strap column of each rail in one macro channel, a later clock at the SC registers and hold repair; `final` reads its database |
 | `make final` | the extract stage again on the ECO's database, then flavour swaps to SLVT of the drivers of pins over the slew limit and on the paths within 10 ps of setup (`flow/flavour_swap.tcl`, through `replace_cell`, so every wire stands), fill, the final database, netlist, DEF and SPEF |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: GDS, LEF, netlist, the SDC of each mode, and a timing model and SPEF at SS, TT and FF |
@@ -195,7 +194,10 @@ route's against 90 ps, and sign-off at commit 2d23ded read setup -18.5 ps at SS 
 (the SC stage passes), hold met, 11 routing violations with 8 shorts at one strap column, one
 V1.S.3 marker and 6 slew pins. The grid change broke the IR drop (VSS 3.86%), at the end of one
 macro channel's rows, 8 um of M1 from their only strap
-([power grid record](runs/power_grid.rst), section Core straps at 10.8 um). The ungated SC
+([power grid record](runs/power_grid.rst), section Core straps at 10.8 um); the ECO of commit
+bf1c1d0 adds a second strap column of each rail there, and sign-off at that commit reads VDD
+2.75% and VSS 2.52%, with 25 routing violations (8 shorts) and setup -18.9 ps. The grid script
+itself still needs that strap in every channel. The ungated SC
 registers are port registers, so their late clock fails the port skew bar (136.6 ps after the
 mean). A larger planned offset for the SC registers (160 ps) was tried at the clock tree and
 global route and left the head loop's own paths at -43.0 ps
@@ -263,11 +265,11 @@ Known weaknesses, not yet answered by a test or a run:
   a path within 5 ps of hold in the functional mode; the shift mode's hold is not looked at
   there (sign-off found it met at 0a7db07).
 - The ECO delays the SC registers' clock and repairs hold only, in one round; slew is taken
-  up by the final stage's flavour swaps of slew drivers (6 pins left at SS at 2d23ded). At
+  up by the final stage's flavour swaps of slew drivers (8 pins left at SS at bf1c1d0). At
   0a7db07 and 7a3ffeb its detailed route stopped on DRT-1231 at a pin that the repair did not
   touch, and the router's own count at the end (343 and 7,568) did not match sign-off's check
-  of the same database (52 and 15); at 2d23ded it did not stop and the counts agree (11 besides
-  the cut shorts on the obstructions), but the earlier mismatch's cause was not found.
+  of the same database (52 and 15); at 2d23ded and bf1c1d0 it did not stop and the counts agree (11 and
+  25 besides the cut shorts on the obstructions), but the earlier mismatch's cause was not found.
 - The ECO's SC clock buffers are counted, not timed, into the clock-skew check's planned
   offsets: 150 ps behind the head loop's gate and 110 ps for the ungated SC registers are the
   clock-tree stage's 80 ps plus the buffers' effect on setup in a trial of the ECO's first
