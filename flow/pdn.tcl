@@ -10,22 +10,86 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Macro columns and the macro block's height
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set columns {}
+set band_y0 {}
+set band_y1 {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+  set band_y0 [expr {$band_y0 eq {} ? [$box yMin] : min($band_y0, [$box yMin])}]
+  set band_y1 [expr {$band_y1 eq {} ? [$box yMax] : max($band_y1, [$box yMax])}]
+}
+set merged {}
+foreach column [lsort -integer -index 0 $columns] {
+  lassign $column x0 x1
+  if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1] + 100} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+  } else {
+    lappend merged [list $x0 $x1]
+  }
+}
+
+# Core strap pitch from the macro pairs
+# Each pair of macro columns has its pins on its two outer edges, so the
+# write data from the north pins above a pair turn west or east from its
+# centre line, and the read data leave it the same way. A strap column there
+# is crossed by no bus, while a column elsewhere over a pair stands in the
+# path of one macro's write data: at a 10.8 um pitch the routes of commits
+# 076baee and 8c868d3 left most of their violations at the columns x = 68.1,
+# 89.7 and 143.7 um in the north band, and with the stacks to the rails
+# taken off the worst of them, the drop under it rose to 3.81%. The core
+# straps therefore stand at a third of the pairs' pitch, with one VSS and VDD
+# pair centred on each macro pair and two in each channel, 2.6 um from its
+# macro edges.
+set pair_centers {}
+foreach span $merged {
+  lassign $span x0 x1
+  if {$x1 - $x0 > round(8.0 * $dbu)} {
+    lappend pair_centers [expr {($x0 + $x1) / 2}]
+  }
+}
+if {[llength $pair_centers] < 2} {
+  utl::error FLW 27 "Fewer than two macro pairs found."
+}
+set pair_pitch [expr {double([lindex $pair_centers end] - [lindex $pair_centers 0]) \
+  / ([llength $pair_centers] - 1)}]
+for {set index 1} {$index < [llength $pair_centers]} {incr index} {
+  set step_between [expr {[lindex $pair_centers $index] - [lindex $pair_centers $index-1]}]
+  if {abs($step_between - $pair_pitch) > 0.01 * $dbu} {
+    utl::error FLW 28 "The macro pairs do not stand at one pitch."
+  }
+}
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch [expr {round($pair_pitch / 3.0) / double($dbu)}]
+set vss_center [expr {double([lindex $pair_centers 0] - [$core xMin]) / $dbu \
+  - ($strap_width + $strap_spacing) / 2.0}]
+set strap_offset [expr {fmod($vss_center, $strap_pitch)}]
+utl::info FLW 29 [format "Core M5 straps at a %.3f um pitch, offset %.3f um, from %d macro pairs." \
+  $strap_pitch $strap_offset [llength $pair_centers]]
+
 # Core grid
 # The M1 rails have no M2 followpins, unlike the platform's own grid: the via
 # stacks from the M5 straps reach M1 through small M2 pads, and the rails carry
-# microamperes over 5.4 um at most. M2 keeps the track over each rail.
+# microamperes over 4.4 um at most. M2 keeps the track over each rail.
 # Each M5 strap's stacks down to the rails put pads on M2 to M4 at every
 # rail of its net, and those to M8 put pads on M6 and M7. At a 5.4 um M5 pitch
-# the route of commit 0a7db07 left its shorts at three of those columns (x =
-# 89.76, 95.16 and 149.16 um) in its densest spots, so the core's M5 straps
-# stand at 10.8 um. The rails' own drop over 5.4 um is below 1 mV.
+# the route of commit 0a7db07 left its shorts at three of those columns.
 # M8 straps are 0.5 um wide, so that the M6 and M7 pads of each stack from M5
 # stay under M6's largest width (0.64 um). At a 5.4 um pitch they cut the M5
 # runs from the macros' pins, which set the drop, to half, and the M9 straps,
 # the block's supply pins, stand at the same pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 0.5 -spacing 2.2 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M5}
@@ -47,20 +111,20 @@ add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078
 pdngen
 
 # Straps in the macro channels
-# The core straps stand at 10.8 um, and each 14 um channel between two macro
-# columns gets one or two of each rail wherever that pitch falls. The rows in
-# a channel end at the macros, so a row end is fed from one side only: at
-# commit 2d23ded the rows of one channel ended 8 um from their only strap and
-# read 3.86% of drop on VSS (limit 3%), and the next worst rows, 5.7 um from
-# theirs, read 2.75% at commit bf1c1d0 (power grid record). Every row end in
-# a channel is therefore kept within 4.5 um of a strap of each rail. A new
-# strap goes 3 um from the macro edge, clear of the macros' M4 pins, or midway
-# between two straps. It is a copy of the channel's own strap column, VSS
-# and VDD together, with its via stacks down to the rails and up to M8, over
-# the macro block's height. The copy takes the M6 and M7 patches that the
-# grid generator puts on each stack to M8 too: without them the M6 pads of
-# the M5-M6 and M6-M7 vias, 46 and 54 nm wide, merge to a shape that bends,
-# and the copies of commit 076baee carried 26 M6.AUX.3 markers.
+# The rows in a channel end at the macros, so a row end is fed from one side
+# only: at commit 2d23ded the rows of one channel ended 8 um from their only
+# strap and read 3.86% of drop on VSS (limit 3%), and the next worst rows,
+# 5.7 um from theirs, read 2.75% at commit bf1c1d0 (power grid record). Every
+# row end in a channel is therefore kept within 4.5 um of a strap of each
+# rail. The core straps at a third of the pairs' pitch stand 2.6 um from each
+# channel's macro edges, so this step adds a strap only if the macros move.
+# A new strap goes 3 um from the macro edge, clear of the macros' M4 pins, or
+# midway between two straps. It is a copy of the channel's own strap column,
+# VSS and VDD together, with its via stacks down to the rails and up to M8,
+# over the macro block's height. The copy takes the M6 and M7 patches that
+# the grid generator puts on each stack to M8 too: without them the M6 pads
+# of the M5-M6 and M6-M7 vias, 46 and 54 nm wide, merge to a shape that
+# bends, and the copies of commit 076baee carried 26 M6.AUX.3 markers.
 proc copy_strap_column {net_name strap_box band_y0 band_y1 shift} {
   set block [ord::get_db_block]
   set swire {}
@@ -99,34 +163,9 @@ proc copy_strap_column {net_name strap_box band_y0 band_y1 shift} {
   return $copied
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(4.5 * $dbu)}]
 set edge_gap [expr {round(3.0 * $dbu)}]
 set step [expr {round(0.048 * $dbu)}]
-
-# Macro columns and the macro block's height
-set columns {}
-set band_y0 {}
-set band_y1 {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend columns [list [$box xMin] [$box xMax]]
-  set band_y0 [expr {$band_y0 eq {} ? [$box yMin] : min($band_y0, [$box yMin])}]
-  set band_y1 [expr {$band_y1 eq {} ? [$box yMax] : max($band_y1, [$box yMax])}]
-}
-set merged {}
-foreach column [lsort -integer -index 0 $columns] {
-  lassign $column x0 x1
-  if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1] + 100} {
-    lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
-  } else {
-    lappend merged [list $x0 $x1]
-  }
-}
 
 # Channels: the gaps between neighbouring macro columns
 set channel_report {}
@@ -187,63 +226,6 @@ for {set index 1} {$index < [llength $merged]} {incr index} {
 }
 foreach line $channel_report {
   utl::info FLW 24 $line
-}
-
-# Strap column over the write side's densest rows
-# The grid generator stops the core's straps at the macro block, so each
-# column is two M5 wires, one to each side of it. Every detailed route on
-# the 10.8 um grid left most of its violations on the core's strap column at
-# x = 89.7 um (VSS) and 89.9 um (VDD): 121 of 180 in the north band and 34
-# in the compaction band at commit 076baee. Its stacks
-# to the rails put pads on M2 to M4 at every rail where the write data of
-# the channel west of it turn south. Outside the macro block's height that
-# column keeps its M5 strap and its stacks to M8, and the rails there are fed
-# from the straps 10.8 um to each side. The rows of the output band, the
-# lowest 6 um of the core, keep their stacks: slot 3's output registers and
-# port buffers stand there (y = 2.2 to 7.8 um at x = 80 to 100 um), and with
-# those stacks off too, the sign-off's drop analysis on the placed block read
-# 3.31% on VDD at y = 2.4 um.
-set column_x [expr {round(89.7 * $dbu)}]
-set output_band_y1 [expr {[[$block getCoreArea] yMin] + round(6.0 * $dbu)}]
-foreach net_name {VSS VDD} {
-  set strap {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
-          && ([$box yMax] <= $band_y0 || [$box yMin] >= $band_y1)
-          && abs([$box xMin] - $column_x) < round(0.3 * $dbu)} {
-        set strap $box
-      }
-    }
-  }
-  if {$strap eq {}} {
-    utl::error FLW 25 "No $net_name core strap at x = 89.7 um."
-  }
-  set removed 0
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
-        lassign [$box getViaXY] x y
-        set lower [expr {[[[$box getBlockVia] getBottomLayer] getName] in {M1 M2 M3 M4}}]
-      } elseif {![$box isVia]} {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set lower [expr {[[$box getTechLayer] getName] in {M2 M3 M4}}]
-      } else {
-        continue
-      }
-      if {$x < [$strap xMin] || $x > [$strap xMax] || ($y >= $band_y0 && $y <= $band_y1)
-          || $y < $output_band_y1} {
-        continue
-      }
-      if {$lower} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-  utl::info FLW 26 [format "%s strap at x = %.3f um: %d vias and pads to the rails taken off\
-    outside the macro block and the output band." $net_name [expr {double([$strap xMin]) / $dbu}] $removed]
 }
 
 # Checks

@@ -234,6 +234,42 @@ foreach inst $station_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Output port buffers at their pins
+# The placer draws each output's port buffer to the logic that drives it:
+# at commit bf1c1d0 the buffers of chk_credit and slot_valid[0] stood 82.8
+# and 76.7 um from their pins, so the timing model's pins carried that wire,
+# and its clock-to-output missed the final database's by up to 6.0 ps at the
+# typical and fast corners. Each buffer is moved beside its pin, and the
+# repair below buffers the net to it.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"
+      || [string match "scan_out*" [$bterm getName]]} {
+    continue
+  }
+  set driver {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set master [$driver getMaster]
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $driver setLocation $x $y
+  incr moved
+}
+if {$moved == 0} {
+  utl::error FLW 119 "No output port buffer found."
+}
+utl::info FLW 119 "$moved output port buffers moved to their pins."
+
 set start [clock seconds]
 unset_dont_touch [get_nets scan_tie_low]
 source $flow_dir/scan_stitch.tcl
@@ -279,6 +315,116 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 step_time "Timing repair" $start
+
+# Stall net split by kind of load
+# The gate that takes the stall with the core's reset drives the hold
+# multiplexers of the SC pass mask and, through an inverter, the head loop's
+# clock-gate enable, and the repair puts both kinds of load on one buffer (a
+# BUFx10 with 66 loads at commit 8c868d3). The pass mask's registers are
+# clocked about 80 ps late and slot_ready has no minimum input delay, so the
+# multiplexers need hold delay, while the enable's path takes the whole
+# cycle. On one net the hold repair padded both or neither (clock-tree
+# record, section Hold repair keep-out on the stall net's branches). The
+# enable's branch is therefore driven from the gate itself, and the
+# multiplexers' buffer drives them alone.
+set mask_muxes [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "u_read_side.u_head_loop.sc_pass_mask*_reg" [$inst getName]]} {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set mask_muxes [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+set select_counts [dict create]
+foreach name [dict keys $mask_muxes] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict incr select_counts [[$iterm getNet] getName]
+    }
+  }
+}
+set select_net {}
+set most 0
+dict for {name count} $select_counts {
+  if {$count > $most} {
+    set most $count
+    set select_net [$block findNet $name]
+  }
+}
+if {$most < [dict size $mask_muxes] / 2} {
+  utl::error FLW 117 "No net selects most of the SC pass mask's multiplexers."
+}
+
+# Loads that lead to a clock gate's enable through inverters and buffers
+set enable_loads {}
+foreach iterm [$select_net getITerms] {
+  if {![$iterm isInputSignal] || [dict exists $mask_muxes [[$iterm getInst] getName]]} {
+    continue
+  }
+  set stage $iterm
+  for {set level 0} {$level < 3} {incr level} {
+    set master_name [[[$stage getInst] getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      lappend enable_loads $iterm
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master_name]} {
+      break
+    }
+    set output [[[$stage getInst] getFirstOutput] getNet]
+    set next {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        set next $load
+      }
+    }
+    if {[llength [$output getITerms]] != 2 || $next eq {}} {
+      break
+    }
+    set stage $next
+  }
+}
+
+# The gate behind the repair's buffers
+set gate_net $select_net
+while {1} {
+  set driver {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set gate_net [[$driver findITerm A] getNet]
+}
+
+if {[llength $enable_loads] == 0} {
+  utl::info FLW 118 [format "Stall net %s: %d of the pass mask's multiplexers and no clock-gate enable." \
+    [$select_net getName] $most]
+} elseif {$gate_net ne $select_net} {
+  foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  utl::info FLW 118 [format "Stall net %s: %d clock-gate enable branches moved to %s, %d multiplexers left." \
+    [$select_net getName] [llength $enable_loads] [$gate_net getName] $most]
+} else {
+  set mux_pins {}
+  foreach iterm [$select_net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $mask_muxes [[$iterm getInst] getName]]} {
+      lappend mux_pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -net [get_nets [$select_net getName]] -load_pins $mux_pins \
+    -buffer_cell BUFx10_ASAP7_75t_L -buffer_name stall_mask_buffer -net_name stall_mask_net
+  utl::info FLW 118 [format "Stall net %s: %d multiplexers moved to a buffer of their own." \
+    [$select_net getName] [llength $mux_pins]]
+}
 
 set start [clock seconds]
 detailed_placement
