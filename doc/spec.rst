@@ -1195,20 +1195,33 @@ width of 0.64 um (the 1.6 um straps of the first grid broke that rule at every s
 straps then take 18.5% of the M6 tracks under them instead of 30%. The M9 straps, which are the
 block's supply pins, stand at 5.4 um too, so that no M8 run is longer than 2.7 um.
 
-Over the standard-cell rows the M5 straps of each rail stand at 10.8 um. Each strap reaches the
-M1 rails of its net through a via stack that puts a pad on M2, M3 and M4 at every such rail,
-and reaches M8 through a stack with pads on M6 and M7, so every strap column takes tracks from
-five signal layers. The cells' own current is small: at 29 mW for all standard cells a rail
-collects about 0.6 uA per um, and over the 5.4 um from the middle of two straps to either strap
-(M1 at 70 ohm per um) it drops under 1 mV. The detailed router does not know the kit's V1
-corner-to-corner rule, so the route stage puts a V1 obstruction 30 nm round each V1 array of the
-grid, and the final stage removes it (``flow/grid_keepout.tcl``).
+Over the standard-cell rows the M5 straps of each rail stand at 8.73 um, a third of the macro
+pairs' pitch of 26.19 um. One strap of each rail stands beside the centre line of each macro
+pair, and two stand in each channel, 2.6 um from its macro edges. A pair has its pins on its two
+outer edges, so the write data from the north pins above it turn west or east from its centre
+line, and its read data leave it the same way: no bus crosses the column over a pair. At the
+first grid's pitch of 10.8 um, columns stood 1.5 to 4.6 um inside three pairs (x = 68.1, 89.7
+and 143.7 um), in the path of one macro's write data, and every detailed route left most of its
+violations there.
 
-At this pitch the rows of the channel between bank 1's macro columns 6 and 7 ended 8 um of M1
-from their only strap of each rail, and the cells there (a macro's clock buffer among them)
-drew 3.86% of drop on VSS in the sign-off run of commit 2d23ded. The ECO stage therefore adds
-a second strap column of each rail in that channel, 5.4 um east of the first, with its via
-stacks; the grid script does not yet give every channel that strap.
+Each strap reaches the M1 rails of its net through a via stack that puts a pad on M2, M3 and M4
+at every such rail, and reaches M8 through a stack with pads on M6 and M7, so every strap column
+takes tracks from five signal layers. The cells' own current is small on average: at 29 mW for
+all standard cells a rail collects about 0.6 uA per um, and over the 4.4 um from the middle of
+two straps to either strap (M1 at 70 ohm per um) it drops under 1 mV. The clock buffers and
+input registers of the north band draw far more than the average. With the stacks of one
+column taken off the rows outside the macro block, the rails there ran 21.6 um between straps,
+and the sign-off run of commit 8c868d3 read 3.81% of drop on VDD under that column. The detailed
+router does not know the kit's V1 corner-to-corner rule, so the route stage puts a V1
+obstruction 30 nm round each V1 array of the grid, and the final stage removes it
+(``flow/grid_keepout.tcl``).
+
+The rows in a channel end at the macros and are fed from one side only. At the first grid's
+pitch the rows of one channel ended 8 um of M1 from their only strap of each rail and read
+3.86% of drop on VSS in the sign-off run of commit 2d23ded. The grid script therefore keeps every
+row end in a channel within 4.5 um of a strap of each rail. The straps at 8.73 um meet that
+bound by their position; where they would not, the script copies a channel strap column with its
+via stacks.
 
 **Long buses.** The chunk write runs north to south on M5 and M7, the bank reads stay within
 the channels, the window runs east-west on M4 and M6 below the macro block, the slots run north

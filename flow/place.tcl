@@ -319,112 +319,137 @@ step_time "Timing repair" $start
 # Stall net split by kind of load
 # The gate that takes the stall with the core's reset drives the hold
 # multiplexers of the SC pass mask and, through an inverter, the head loop's
-# clock-gate enable, and the repair puts both kinds of load on one buffer (a
-# BUFx10 with 66 loads at commit 8c868d3). The pass mask's registers are
+# clock-gate enable, and the repair buffers both kinds of load in one tree
+# (a BUFx10 with 66 loads at commit 8c868d3). The pass mask's registers are
 # clocked about 80 ps late and slot_ready has no minimum input delay, so the
 # multiplexers need hold delay, while the enable's path takes the whole
 # cycle. On one net the hold repair padded both or neither (clock-tree
 # record, section Hold repair keep-out on the stall net's branches). The
-# enable's branch is therefore driven from the gate itself, and the
-# multiplexers' buffer drives them alone.
+# enable's branch is therefore driven from the gate itself, and the tree
+# drives the multiplexers alone.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc source_net {net} {
+  set driver [net_driver $net]
+  while {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+  }
+  return $net
+}
+
 set mask_muxes [dict create]
 foreach inst [$block getInsts] {
   if {[string match "u_read_side.u_head_loop.sc_pass_mask*_reg" [$inst getName]]} {
-    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set mask_muxes [[$iterm getInst] getName] 1
-      }
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    if {$driver ne {}} {
+      dict set mask_muxes [$driver getName] 1
     }
   }
 }
-set select_counts [dict create]
+set source_counts [dict create]
 foreach name [dict keys $mask_muxes] {
+  set sources {}
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      dict incr select_counts [[$iterm getNet] getName]
+      lappend sources [[source_net [$iterm getNet]] getName]
     }
   }
+  foreach net_name [lsort -unique $sources] {
+    dict incr source_counts $net_name
+  }
 }
-set select_net {}
+set gate_net {}
 set most 0
-dict for {name count} $select_counts {
+dict for {name count} $source_counts {
   if {$count > $most} {
     set most $count
-    set select_net [$block findNet $name]
+    set gate_net [$block findNet $name]
   }
 }
 if {$most < [dict size $mask_muxes] / 2} {
-  utl::error FLW 117 "No net selects most of the SC pass mask's multiplexers."
+  utl::error FLW 117 "No gate selects most of the SC pass mask's [dict size $mask_muxes] multiplexers ($most at most)."
 }
 
-# Loads that lead to a clock gate's enable through inverters and buffers
+# The buffer tree under the gate, and its loads that lead to a clock gate's
+# enable through inverters and buffers
+set tree_nets [list $gate_net]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_nets [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+}
 set enable_loads {}
-foreach iterm [$select_net getITerms] {
-  if {![$iterm isInputSignal] || [dict exists $mask_muxes [[$iterm getInst] getName]]} {
-    continue
-  }
-  set stage $iterm
-  for {set level 0} {$level < 3} {incr level} {
-    set master_name [[[$stage getInst] getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      lappend enable_loads $iterm
-      break
+set direct_muxes {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    if {![regexp {^(INV|BUF)} $master_name]} {
-      break
-    }
-    set output [[[$stage getInst] getFirstOutput] getNet]
-    set next {}
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        set next $load
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[dict exists $mask_muxes [[$iterm getInst] getName]]} {
+      if {$net eq $gate_net} {
+        lappend direct_muxes $iterm
       }
+      continue
     }
-    if {[llength [$output getITerms]] != 2 || $next eq {}} {
-      break
+    if {![string match INV* $master_name]} {
+      continue
     }
-    set stage $next
+    set stage $iterm
+    for {set level 0} {$level < 3} {incr level} {
+      set stage_master [[[$stage getInst] getMaster] getName]
+      if {[string match ICG* $stage_master]} {
+        lappend enable_loads $iterm
+        break
+      }
+      if {![regexp {^(INV|BUF)} $stage_master]} {
+        break
+      }
+      set loads {}
+      foreach load [[[[$stage getInst] getFirstOutput] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set stage [lindex $loads 0]
+    }
   }
 }
 
-# The gate behind the repair's buffers
-set gate_net $select_net
-while {1} {
-  set driver {}
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-    break
-  }
-  set gate_net [[$driver findITerm A] getNet]
-}
-
-if {[llength $enable_loads] == 0} {
-  utl::info FLW 118 [format "Stall net %s: %d of the pass mask's multiplexers and no clock-gate enable." \
-    [$select_net getName] $most]
-} elseif {$gate_net ne $select_net} {
-  foreach iterm $enable_loads {
+set moved 0
+foreach iterm $enable_loads {
+  if {[$iterm getNet] ne $gate_net} {
     $iterm disconnect
     $iterm connect $gate_net
+    incr moved
   }
-  utl::info FLW 118 [format "Stall net %s: %d clock-gate enable branches moved to %s, %d multiplexers left." \
-    [$select_net getName] [llength $enable_loads] [$gate_net getName] $most]
-} else {
-  set mux_pins {}
-  foreach iterm [$select_net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $mask_muxes [[$iterm getInst] getName]]} {
-      lappend mux_pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-        -filter "name == [[$iterm getMTerm] getName]"]
-    }
-  }
-  insert_buffer -net [get_nets [$select_net getName]] -load_pins $mux_pins \
-    -buffer_cell BUFx10_ASAP7_75t_L -buffer_name stall_mask_buffer -net_name stall_mask_net
-  utl::info FLW 118 [format "Stall net %s: %d multiplexers moved to a buffer of their own." \
-    [$select_net getName] [llength $mux_pins]]
 }
+if {[llength $enable_loads] > 0 && [llength $direct_muxes] > 0} {
+  set mux_pins {}
+  foreach iterm $direct_muxes {
+    lappend mux_pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+      -filter "name == [[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -net [get_nets [$gate_net getName]] -load_pins $mux_pins \
+    -buffer_cell BUFx4_ASAP7_75t_L -buffer_name stall_mask_buffer -net_name stall_mask_net
+}
+utl::info FLW 118 [format "Stall gate net %s: %d of %d pass-mask multiplexers in its tree of %d nets;\
+  %d clock-gate enable branches, %d moved to the gate; %d multiplexers given a buffer." \
+  [$gate_net getName] $most [dict size $mask_muxes] [llength $tree_nets] [llength $enable_loads] $moved \
+  [expr {[llength $enable_loads] > 0 ? [llength $direct_muxes] : 0}]]
 
 set start [clock seconds]
 detailed_placement
