@@ -508,3 +508,41 @@ both the clock gate's enable and 65 pass-mask multiplexers, one BUFx2 took all 6
 slew), and the hold repair still put its HB4 ahead of the AND2. A split must therefore size
 its buffers and be made at the AND2's output, where the enable and the multiplexers part. The
 full flow of this session goes on from commit 8c868d3, the behaviour of commit 076baee.
+
+
+Stall net split at the placement stage, commit fa28ccc
+======================================================
+
+The placement stage now splits the stall net by kind of load after its timing repair. It
+reads the SC pass mask's 64 registers, takes the cell that drives each D pin, and follows each
+of those multiplexers' inputs up through buffers to the first gate. The gate that reaches most
+of them is the head loop's AND2 of the stall and the reset (``u_read_side.u_head_loop._02435_``,
+63 of 64). In the buffer tree under that gate it finds the loads that reach a clock gate's
+enable through inverters, and connects them to the gate's own output. Multiplexers that the
+gate drives directly, beside such a load, get a BUFx4 of their own. The tree then drives the
+multiplexers alone, and the hold repair can pad it without delaying the enable.
+
+In the placement of commit fa28ccc the gate's tree had five nets, one inverter to the enable of
+``u_read_side.u_head_loop.clock_gate_0`` moved to the gate, and six multiplexers on the gate's
+own net got the BUFx4. Run by hand on the synthesized netlist and on the placement of commit
+8c868d3, the same code found the same gate (59 of 64 in a tree of nine nets, and 63 of 64 in
+three nets).
+
+.. list-table:: Clock-tree stage, 14 threads
+   :header-rows: 1
+
+   * - Placement
+     - Setup (ps)
+     - Hold (ps)
+     - Hold buffers
+   * - Commit 8c868d3 (shared net, keep-out of commit 076baee)
+     - -9.2
+     - +3.1
+     - 443
+   * - Commit fa28ccc (split net, same keep-out)
+     - +12.3
+     - +7.3
+     - 1,902
+
+The hold repair started from -140.6 ps (``sc_slot_len[7]_reg/SI``) against -91.4 ps, and its
+buffers took the same area (+4.0% against +4.1%) in smaller cells.

@@ -223,3 +223,45 @@ placement repair named anew get no power in this estimate, so it reads a little 
 Slot 3's output registers and port buffers stand in the lowest 6 um of the core under that
 column (y = 2.2 to 7.8 um at x = 80 to 100 um), so commit d57d860 keeps the column's stacks in
 those rows. The sign-off run of the full flow judges the drop with the final block's power.
+
+
+Core straps at a third of the macro pairs' pitch, commit 4e45e45
+================================================================
+
+The sign-off run of commit 8c868d3 read 3.81% of drop on VDD and 3.42% on VSS, both in the
+north band under the strap column x = 89.7 um, whose stacks to the rails had been taken off
+every row outside the macro block and the output band. The drop map of that run shows the same
+column near the limit in the compaction band (3.77% on VDD at y = 8.4 um). Its route, on the
+other hand, left its violations at the next columns that stand inside a macro pair, x = 68.1
+and 143.7 um (runs/routing.rst). A column at 10.8 um falls wherever that pitch puts it, and four
+of the twenty fell 1.5 to 4.6 um inside a pair, in the path of one macro's write data.
+
+The macro pairs stand at 26.19 um, and each pair has its pins on its two outer edges: the
+write data from the pins above a pair turn west or east from its centre line, and its read
+data leave it the same way. The grid script now reads the pairs' centres from the placed
+macros and sets the core's M5 pitch to a third of theirs, 8.73 um, with the offset (3.205 um)
+that centres one VSS and VDD column on each pair. Each 14 um channel gets two columns, 2.6 um
+from its macro edges, so no channel needs a copied strap, and every column keeps its stacks to
+the rails. The rails now run at most 8.73 um between straps, against 10.8 um before and 21.6 um
+under the bare column.
+
+.. list-table:: Drop on the placed block, sign-off's own analysis with the cells' power of the
+   sign-off run of commit 8c868d3 by name (cells that the repair named anew draw nothing)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst spot
+   * - Column without stacks (sign-off run of commit 8c868d3, its own power)
+     - 3.81%
+     - 3.42%
+     - (90.2, 87.2) um, north band under the column
+   * - 8.73 um, centred on the pairs (placement of commit 4e45e45)
+     - 1.52%
+     - 1.55%
+     - (168.3, 64.7) um on VDD and (122.0, 63.9) um on VSS, over macros 7 and 4 of bank 0
+
+The core grid has 25 columns of each rail against 20, so the estimate of the placement's
+global route lost 8,456 of 2.85 million track resources (0.3%), and its overflow estimate read
+1,905 against 1,504 on the placement of commit ee09a54 (1,959 at commit 076baee).
