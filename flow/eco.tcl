@@ -177,7 +177,16 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 source $flow_dir/clock_balance.tcl
 set trunk_nets [get_nets [input_trunk_nets slot_ready 3]]
 set_dont_touch $trunk_nets
+
+# The SC registers' clock runs through the buffers put in above, whose nets
+# have only an estimate here. At commit 70436ae the repair left +10.0 ps of
+# hold by that estimate, and the block extracted after the ECO's route read
+# -11.0 ps at FF into sc_desc_err_reg, 140 ps behind its launching register.
+# Their clock pins get 25 ps more hold uncertainty while the repair runs.
+set sc_clock_pins [get_pins -of_objects [get_cells u_read_side.u_head_loop.sc_*_reg] -filter "name == CLK"]
+set_clock_uncertainty -hold 35 $sc_clock_pins
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 5
+unset_clock_uncertainty -hold $sc_clock_pins
 unset_dont_touch $trunk_nets
 set_flow_dont_use
 set_case_analysis 0 [get_ports scan_en]
