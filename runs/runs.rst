@@ -611,3 +611,20 @@ router's count of violations. Area is standard cells plus macros.
      - signoff.rst (Grid patches and the strap column, commit 8c868d3), clock_tree.rst (Hold
        repair keep-out on the stall net's branches), power_grid.rst (Patches of the copied
        straps and the strap column over the write side)
+   * - Core straps at 8.73 um, one column centred on each macro pair, every column with its
+       rail stacks; output port buffers at their pins; stall net split at the placement stage
+       (``make pdn``, ``scan`` at 4e45e45; ``make place`` to ``signoff`` at fa28ccc,
+       ``THREADS=14``)
+     - 70436ae
+     - sign-off (SIGNOFF FAIL, 21 passed; ir failed only on its stale pending row, 1.66%)
+     - +1.1 at placement; +12.3 after the tree; -79.0 after the global route's repair;
+       -142.7 routed; -76.7 after the ECO; -36.1 after the swaps; sign-off -36.1
+     - -0.18 after the swaps
+     - +7.3 after the tree; -20.6 after the global route; -11.0 after the swaps (sign-off -11.0
+       at FF, met at SS)
+     - 107
+     - 30 routed, 30 by the ECO's router; sign-off 23
+     - 10,285.6
+     - signoff.rst (Grid at a third of the macro pairs' pitch, commit 70436ae), routing.rst
+       (Route of commit 70436ae), power_grid.rst (Core straps at a third of the macro pairs'
+       pitch), clock_tree.rst (Stall net split at the placement stage)

@@ -747,3 +747,52 @@ as at commits 2d23ded and bf1c1d0. The own checks pass the scan flush, the timed
 the four-state check, utilization, SLVT share (12.15%) and the through bus; they fail on the
 bus plan, the register skew (134.7 ps) and the views. The layout picture is ``runs/final.png``
 and the worst paths are in ``runs/worst_setup_8c868d3.txt`` and ``runs/worst_hold_8c868d3.txt``.
+
+
+Grid at a third of the macro pairs' pitch, commit 70436ae
+=========================================================
+
+``make pdn`` and ``make scan`` ran at commit 4e45e45, and ``make place`` through ``make
+signoff`` at commit fa28ccc (14 threads), on the synthesis and floorplan of the same build
+folder. Commit 70436ae adds records only, and the run is named after it. Against the run of commit 8c868d3 the core straps stand at
+8.73 um with a column centred on each macro pair and every column keeps its rail stacks (power
+grid record), the output port buffers stand at their pins, and the head loop's clock-gate
+enable no longer shares the stall net's buffers with the SC pass mask's multiplexers (clock-tree
+record). Stage figures at SS (routing record, section Route of commit 70436ae):
+
+.. code-block:: text
+
+   place        +1.1 ps, SC stage +2.8 ps, loop +7.3 ps, overflow estimate 1,905 (1,504 before)
+   cts          setup +12.3 ps, hold +7.3 ps, 1,902 hold buffers
+   grt          overflow 107 (71 before); setup -79.0 ps, hold -20.6 ps after repair; 34 min
+   route        30 violations (49 before), 45 min
+   eco          routed -142.7 ps; -76.7 ps, hold +10.0 ps after the hold repair; route 30
+   final        flavour swaps: setup -36.1 ps, TNS -0.18 ns, hold -11.0 ps
+
+The sign-off run reads ``SIGNOFF FAIL ibq (not signed off): 21 passed; failed: ir; open:
+routing, drc, lvs, slack, clocks, electrical``. The IR check failed only on its pending row:
+
+.. code-block:: text
+
+   ir           1.66 % (11.6 mV); fail pending/*: nothing fails under the pending row ibq:ir
+   slack        setup -36.1 ps at SS (8 endpoints, u_read_side.u_head_loop.sc_slot_off[20]_reg);
+                hold -11.0 ps at FF, -6.0 ps at TT (u_read_side.u_next_half.desc_err_reg to
+                u_read_side.u_head_loop.sc_desc_err_reg/D); hold met at SS
+   routing      23 violations, 16 at x = 118.9 um; lvs 4 shorts; drc V1.S.3, 15 markers
+   electrical   22 pins over the slew limit at SS (worst 0.509 ns)
+   clocks       port skew 180.2 ps at SS; clock slew 90.7 ps at TT on 15 pins
+
+The drop fell from 3.81% to 1.66%, the route's violations from 49 to 30 (sign-off's count from
+200 to 23) and the LVS shorts from 18 to 4. The stall net's hold misses are gone: no path from
+``slot_ready`` misses hold at any corner. The views check passes: the timing model's
+clock-to-output of ``chk_credit`` now agrees with the final database within the tolerance at
+every corner, since its output buffer stands at its pin. Setup went from +2.3 ps to -36.1 ps on
+a long net of the head loop's cone (routing record), and one hold path into the late SC
+registers reads 21 ps below the ECO's estimate. The DRC's V1.S.3 markers stand where the router
+put signal V1 cuts against the grid's V1 keep-outs on the new columns.
+
+The own checks pass the scan flush, the timed scan shift, the four-state check, utilization,
+SLVT share (11.68%), the through bus and the views. Register skew on ``clk`` is 83.7 ps (bar
+100 ps); the clock-skew check fails on the late SC registers, 418.7 to 501.0 ps less their
+planned offsets against a window of 375.2 to 475.2 ps. The bus plan fails with its 12 misses as
+before.
