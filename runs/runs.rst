@@ -628,3 +628,14 @@ router's count of violations. Area is standard cells plus macros.
      - signoff.rst (Grid at a third of the macro pairs' pitch, commit 70436ae), routing.rst
        (Route of commit 70436ae), power_grid.rst (Core straps at a third of the macro pairs'
        pitch), clock_tree.rst (Stall net split at the placement stage)
+   * - ECO hold repair with 25 ps more hold uncertainty on the SC registers' clock pins, on the
+       routed database of the row above (``make eco``, ``signoff`` at f77ef44, ``THREADS=14``)
+     - f77ef44
+     - sign-off (SIGNOFF OPEN, 22 passed; every failure pending)
+     - -142.7 routed; -76.7 after the ECO; -41.3 after the swaps; sign-off -41.3
+     - -0.24 after the swaps
+     - +7.6 after the swaps (sign-off +9.5 at FF, met at every corner)
+     - 107
+     - 82 by the ECO's router; sign-off 76
+     - 10,302.5
+     - signoff.rst (ECO with the SC registers' hold margin, commit f77ef44)

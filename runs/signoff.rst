@@ -796,3 +796,51 @@ SLVT share (11.68%), the through bus and the views. Register skew on ``clk`` is 
 100 ps); the clock-skew check fails on the late SC registers, 418.7 to 501.0 ps less their
 planned offsets against a window of 375.2 to 475.2 ps. The bus plan fails with its 12 misses as
 before.
+
+
+ECO with the SC registers' hold margin, commit f77ef44
+=======================================================
+
+The ECO's hold repair of commit 70436ae left +10.0 ps by its own estimate, and the extracted
+block read -11.0 ps at FF into ``sc_desc_err_reg``, whose clock runs through the ECO's own
+buffers ahead of the ungated SC registers and arrives 140 ps after its launching register's.
+Commit f77ef44 gives the clock pins of the 226 SC registers 25 ps more hold uncertainty while
+the ECO's hold repair runs, and takes it off after. ``make eco`` and ``make signoff`` then ran
+at commit f77ef44 (14 threads) on the routed database of the run above.
+
+.. code-block:: text
+
+   eco          routed -142.7 ps; -76.7 ps, hold +10.0 ps after the hold repair (74 buffers, 63
+                before); 869 nets touched (540 before), 430 wires taken off; route 1,446 s,
+                7 rounds: 2,867, 594, 393, 142, 122, 89, 82 violations
+   final        ECO routed -80.0 ps, hold +7.6 ps; flavour swaps: setup -41.3 ps, TNS -0.24 ns
+
+The sign-off run reads ``SIGNOFF OPEN ibq (not signed off): 22 passed; open: routing, drc,
+lvs, slack, clocks, electrical``: every item that fails stands on a pending row, and the IR check
+passes (1.66%).
+
+.. code-block:: text
+
+   slack        setup -41.3 ps at SS (17 endpoints, the same long net); hold met at every
+                corner: +9.5 ps at FF, +16.9 ps at TT, +27.0 ps at SS
+   routing      76 violations, 73 of them at x = 115 to 120 um, y = 25 to 30 um; lvs 8 shorts;
+                drc V1.S.3, 15 markers
+   electrical   24 pins over the slew limit at SS (worst 0.507 ns)
+   clocks       port skew 182.2 ps at SS; clock slew 88.5 ps at TT on 15 pins
+
+Hold is met at every corner and mode for the first time on the routed block. The wider margin
+put in 74 hold buffers against 63 and touched 869 nets against 540, and the ECO's route ended
+at 82 violations against 30, nearly all at the strap column x = 118.9 um in the compaction band,
+where the route of commit 70436ae had left its own. Setup read 5 ps worse through the same
+104 um net. The own checks give the same verdicts as in the run above: scan flush, timed scan
+shift, four-state check, utilization, SLVT share (11.69%), through bus and views pass; the
+clock-skew check fails on the late SC registers (420.5 to 503.2 ps against 375.3 to 475.3 ps;
+register skew 83.6 ps passes) and the bus plan on its 12 misses. The layout picture
+``runs/final.png`` and ``runs/worst_setup_f77ef44.txt`` come from this run.
+
+The next fixes follow from these two runs. The strap column over the descriptor macros' pair
+stands at the centre of the compaction band, where the pair-centred rule serves no bus, so that
+column can stop at the window band's top or move into the channel beside it; the ECO's hold
+buffers there then find room. The long net of the head loop's cone over the macro block needs
+a repeater at the global-route stage, where the repair still sees an estimate, or the loop's
+compact placement that the closure issue names.
