@@ -13,36 +13,37 @@ resolved-branch bus passes through in exactly two cycles. The block is built fla
 
 The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
 checkout through every stage to a final database and GDS. The latest sign-off run (commit
-8c868d3) ends in SIGNOFF FAIL: the IR drop fails on a grid change of that run, and every other
-failed item (hold, routing, DRC, LVS, clocks, slew) stands on a row of `signoff/pending`, as
-does the IR item (see Status). The RTL is frozen (see RTL freeze).
+f77ef44) ends in SIGNOFF OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew)
+stands on a row of `signoff/pending`, with its figure and cause (see Status). The RTL is frozen
+(see RTL freeze).
 
 ## Targets and measured results
 
-Figures of the latest complete run: `make place` at commit ee09a54, then `make cts`, `make grt`,
-`make route`, `make eco` and `make signoff` at commit 8c868d3, all at 14 threads, on the build
-folder of the same session's synthesis and floorplan
-([sign-off record](runs/signoff.rst), section Grid patches and the strap column, commit
-8c868d3). Where an earlier run read better, its figure is given too.
+Figures of the latest complete run: `make pdn` and `make scan` at commit 4e45e45, `make place`
+to `make signoff` at commit fa28ccc, then `make eco` and `make signoff` again at commit f77ef44,
+all at 14 threads, on the build folder of the same session's synthesis and floorplan
+([sign-off record](runs/signoff.rst), sections Grid at a third of the macro pairs' pitch,
+commit 70436ae, and ECO with the SC registers' hold margin, commit f77ef44). Where an earlier
+run read better, its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | +2.3 ps worst setup slack at SS (+127.0 ps at TT, +176.4 ps at FF); met | 8c868d3 |
-| Hold | at FF, 10 ps uncertainty | -7.9 ps at FF, -10.95 ps at SS, -6.7 ps at TT on 4 to 6 endpoints, `slot_ready` into the SC pass mask; not met (met at bf1c1d0, +6.3 ps at FF) | 8c868d3 |
-| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 8c868d3 |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 8c868d3 (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 8c868d3 |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 8c868d3 |
-| Cells | about 50,000 | 47,500 at synthesis, 63,462 placed after routing | 8c868d3 |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.5% after routing | `checks/utilization.tcl`, 8c868d3 |
-| SLVT share | at most 28% of cells | 12.15% of 63,462 cells | `checks/slvt_share.tcl`, 8c868d3 |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, 8c868d3 |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 134.7 ps on clk (78.0 ps at bf1c1d0), 12.5 ps on ring_clk; not met | `checks/clock_skew.tcl`, 8c868d3 |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 152.7 ps after the mean at SS; clock slew 92.6 ps at TT on 5 pins; not met | 8c868d3 |
-| Signal routing | M1 to M7, no violation | 200 violations by sign-off's check (49 left by the route), at x = 68 and 144 um in the north band; LVS 18 shorted groups; DRC: M4.S.2, 2 markers, beyond a stock block's classes (the 26 M6.AUX.3 markers of 076baee are gone); not met | 8c868d3 |
-| Static IR drop | within 3% per rail | VDD 3.81%, VSS 3.42%, under the strap column whose rail stacks the run took off the north band; not met (VDD 2.25%, VSS 2.76% at 076baee) | 8c868d3 |
-| Slew | Liberty and sign-off limits | 15 pins over at SS, worst 0.391 ns (8 at bf1c1d0); not met | 8c868d3 |
-| Power | (no target) | 136.1 mW on the sustained workload, at TT | 8c868d3 |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -41.3 ps worst setup slack at SS on 17 endpoints, through a 104 um net of the head loop's cone (+133.4 ps at TT, +191.6 ps at FF); not met (+2.3 ps at 8c868d3) | f77ef44 |
+| Hold | at FF, 10 ps uncertainty | +9.5 ps at FF, +16.9 ps at TT, +27.0 ps at SS; met | f77ef44 |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | f77ef44 |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | f77ef44 (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | f77ef44 |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | f77ef44 |
+| Cells | about 50,000 | 47,500 at synthesis, 63,365 placed after routing | f77ef44 |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.3% after routing | `checks/utilization.tcl`, f77ef44 |
+| SLVT share | at most 28% of cells | 11.69% of 63,365 cells | `checks/slvt_share.tcl`, f77ef44 |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, f77ef44 |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 83.6 ps on clk, 13.4 ps on ring_clk, macros 31.0 ps from the mean; the late SC registers less their planned offsets stand up to 28 ps outside their window; not met | `checks/clock_skew.tcl`, f77ef44 |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 182.2 ps after the mean at SS; clock slew 88.5 ps at TT on 15 pins; not met | f77ef44 |
+| Signal routing | M1 to M7, no violation | 76 violations by sign-off's check, 73 of them at the strap column x = 118.9 um in the compaction band (23 at 70436ae); LVS 8 shorted groups (4 at 70436ae); DRC: V1.S.3, 15 markers at the strap columns, beyond a stock block's classes; not met | f77ef44 |
+| Static IR drop | within 3% per rail | 1.66%; met | f77ef44 |
+| Slew | Liberty and sign-off limits | 24 pins over at SS, worst 0.507 ns on the same long net (8 at bf1c1d0); not met | f77ef44 |
+| Power | (no target) | 136.1 mW on the sustained workload, at TT | f77ef44 |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -75,7 +76,7 @@ the project needs for every check of its function, timing and layout.
 | `make ci` | the test command: the cycle model's self-test, the four-state check, the bench with coverage and mutants (the bench fails itself when a throughput, latency or through-bus figure misses its bound), synthesis, floorplan, power grid, scan swap, placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth` | the netlist `build/ibq/synth.v` |
 | `make place`, `cts`, `grt`, `route` | the flow up to each stage, a checkpoint per stage under `build/ibq/` |
-| `make eco` | on the routed database, with the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own: a second strap column of each rail in one macro channel, a later clock at the SC registers and hold repair; `final` reads its database |
+| `make eco` | on the routed database, with the parasitics that the extract stage (`flow/extract.tcl`) writes in a session of its own: a later clock at the SC registers, hold repair and an incremental route; `final` reads its database |
 | `make final` | the extract stage again on the ECO's database, then flavour swaps to SLVT of the drivers of pins over the slew limit and on the paths within 10 ps of setup (`flow/flavour_swap.tcl`, through `replace_cell`, so every wire stands), fill, the final database, netlist, DEF and SPEF |
 | `make gds` | `build/ibq/final.gds`, the final DEF streamed with the cells' layouts |
 | `make views` | hand-off views: GDS, LEF, netlist, the SDC of each mode, and a timing model and SPEF at SS, TT and FF |
@@ -204,6 +205,17 @@ mean). A larger planned offset for the SC registers (160 ps) was tried at the cl
 global route and left the head loop's own paths at -43.0 ps
 ([clock-tree record](runs/clock_tree.rst), section Late clock at the SC registers).
 
+Since commit 4e45e45 the core straps stand at 8.73 um, a third of the macro pairs' pitch, with
+one column centred on each pair, where no bus crosses, and two in each channel; every column
+keeps its rail stacks, so no channel needs a copied strap
+([power grid record](runs/power_grid.rst), section Core straps at a third of the macro pairs'
+pitch). The same commit puts every output port's buffer at its pin and drives the head loop's
+clock-gate enable from the stall gate itself, so that the SC pass mask's multiplexers have a
+net of their own for the hold repair ([clock-tree record](runs/clock_tree.rst), section Stall
+net split at the placement stage). The sign-off runs of commits 70436ae and f77ef44 read 1.66%
+of drop, no hold miss from `slot_ready`, and passing views; the column over the descriptor
+macros' pair, at the centre of the compaction band, now holds most of the routing violations.
+
 ## Status
 
 The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
@@ -216,9 +228,9 @@ except the bus plan and the register skew: scan flush, timed scan shift at FF an
 four-state check, utilization, SLVT share and through bus. The view check failed in the release
 run, because it took the timing models' pg_pins for signal pins; corrected in commit 28a67ce,
 it passes on the release run's views (`make check-views`, all eight sessions).
-In the latest sign-off run (commit 8c868d3) the own checks fail on the bus plan, on the
-register skew (134.7 ps) and on the views (the timing model's clock-to-output of `chk_credit`
-is 5.9 to 6.0 ps off the final database at the typical and fast corners, tolerance 5.0 ps).
+In the latest sign-off run (commit f77ef44) the own checks fail on the bus plan and on the
+clock-skew check's window for the late SC registers; register skew (83.6 ps) and the views now
+pass, since every output port's buffer stands at its pin.
 
 Known weaknesses, not yet answered by a test or a run:
 
