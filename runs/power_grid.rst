@@ -257,7 +257,7 @@ under the bare column.
      - 3.81%
      - 3.42%
      - (90.2, 87.2) um, north band under the column
-   * - 8.73 um, centred on the pairs (placement of commit 4e45e45)
+   * - 8.73 um, centred on the pairs (grid of commit 4e45e45, placement of commit fa28ccc)
      - 1.52%
      - 1.55%
      - (168.3, 64.7) um on VDD and (122.0, 63.9) um on VSS, over macros 7 and 4 of bank 0
@@ -265,3 +265,6 @@ under the bare column.
 The core grid has 25 columns of each rail against 20, so the estimate of the placement's
 global route lost 8,456 of 2.85 million track resources (0.3%), and its overflow estimate read
 1,905 against 1,504 on the placement of commit ee09a54 (1,959 at commit 076baee).
+
+The sign-off runs of commits 70436ae and f77ef44 read 1.66% on the routed block with its own
+power (11.6 mV), against 3.81% at commit 8c868d3 and 2.42% for the release's grid.
