@@ -31,9 +31,11 @@ add_grid_v1_keepouts 0.030
 # The search is bounded to its first rounds. Unbounded, the router left
 # 5,703 violations after four rounds, 2,249 after six and 1,321 after nine,
 # at five minutes a round on 12 threads, from the global route's overflow of
-# 460, and would have run on for hours.
+# 460, and would have run on for hours. Ten rounds, as at commits 8c868d3 and
+# 70436ae, stopped while the count still fell (175, 78, 30 in the last three),
+# so the bound is 24 rounds. The router stops by itself at no violation.
 set start [clock seconds]
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 10 \
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 24 \
   -drc_report_iter_step 5 -verbose 1
 utl::info FLW 52 [format "Detailed route took %d s." [expr {[clock seconds] - $start}]]
 
