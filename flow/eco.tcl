@@ -360,7 +360,32 @@ set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 source $flow_dir/clock_balance.tcl
-set trunk_nets [get_nets [input_trunk_nets slot_ready 3]]
+set trunk_names [input_trunk_nets slot_ready 3]
+
+# The nets of the paths from slot_ready to the clock gates' enables join the
+# keep-out, whatever their depth. The repair counts no clock-gating check in
+# its setup margin, and a placement buffer had taken the stall gate's input
+# net out of the first three levels: in the first ECO run of commit 3da2cfe
+# the repair put two HB4 cells (300 ps) on that net, which the head loop's
+# clock-gate enable shares, and setup fell from -66.3 to -172.7 ps at that
+# enable (routing record, section Route and ECO of commit 3da2cfe).
+set enable_paths 0
+foreach path_end [find_timing_paths -from [get_ports slot_ready] -to [get_pins -hierarchical */ENA] \
+    -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend trunk_names [[$iterm getNet] getName]
+    }
+  }
+  incr enable_paths
+}
+if {$enable_paths == 0} {
+  utl::error FLW 127 "No path from slot_ready to a clock gate's enable found."
+}
+set trunk_nets [get_nets [lsort -unique $trunk_names]]
+utl::info FLW 128 "[llength $trunk_nets] nets behind slot_ready kept out of the hold repair,\
+  from $enable_paths paths to clock-gate enables."
 set_dont_touch $trunk_nets
 
 # The SC registers' clock runs through the buffers put in above, whose nets
