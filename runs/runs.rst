@@ -639,3 +639,19 @@ router's count of violations. Area is standard cells plus macros.
      - 82 by the ECO's router; sign-off 76
      - 10,302.5
      - signoff.rst (ECO with the SC registers' hold margin, commit f77ef44)
+   * - Whole flow from synthesis on a new machine; detailed route at 24 rounds; ECO with
+       repeaters on long wires and the enable paths' hold keep-out (``make synth`` to
+       ``route`` on the stage scripts of f77ef44 and fb19f75, ``make eco`` to ``signoff`` at
+       b5db97d, ``THREADS=14``)
+     - b5db97d
+     - sign-off (SIGNOFF OPEN, 22 passed; every failure pending)
+     - +1.1 at placement; +12.3 after the tree; -132.8 after the global route's repair;
+       -179.6 routed; -139.5 with the repeaters; -66.3 after the ECO's repair; -260.7 on the
+       ECO's route; -148.1 after the swaps; sign-off -148.1
+     - -4.81 after the swaps
+     - +7.3 after the tree; -36.7 after the global route; sign-off -69.6 at FF, -73.7 at SS
+     - 107
+     - 6 routed; 4,837 by the ECO's router
+     - 10,326.4
+     - routing.rst (Route and ECO of commit b5db97d), signoff.rst (ECO repeaters, commit
+       b5db97d)

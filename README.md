@@ -24,7 +24,12 @@ to `make signoff` at commit fa28ccc, then `make eco` and `make signoff` again at
 all at 14 threads, on the build folder of the same session's synthesis and floorplan
 ([sign-off record](runs/signoff.rst), sections Grid at a third of the macro pairs' pitch,
 commit 70436ae, and ECO with the SC registers' hold margin, commit f77ef44). Where an earlier
-run read better, its figure is given too.
+run read better, its figure is given too. A later complete run from synthesis (commit
+b5db97d) put repeaters on long wires in the ECO; its detailed route before the ECO ended at
+6 violations, but the ECO's route did not converge and every sign-off figure came out worse
+(setup -148.1 ps, hold -73.7 ps), so the repeaters were taken out of the ECO again and this
+table keeps the run of commit f77ef44 ([sign-off record](runs/signoff.rst), section ECO
+repeaters, commit b5db97d).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
