@@ -655,3 +655,14 @@ router's count of violations. Area is standard cells plus macros.
      - 10,326.4
      - routing.rst (Route and ECO of commit b5db97d), signoff.rst (ECO repeaters, commit
        b5db97d)
+   * - ECO without repeaters on the route of the row above (``make eco`` at 70576a3,
+       ``THREADS=14``, stopped after eight route rounds at the end of the session)
+     - 70576a3
+     - ECO, detailed route not finished
+     - -179.6 routed; -106.5 after the ECO's repair
+     - -6.50 after the ECO's repair
+     - +10.0 by the ECO's estimate
+     - 
+     - 3,241 after eight rounds of the ECO's router
+     - 
+     - routing.rst (Route and ECO of commit b5db97d)

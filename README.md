@@ -27,8 +27,9 @@ commit 70436ae, and ECO with the SC registers' hold margin, commit f77ef44). Whe
 run read better, its figure is given too. A later complete run from synthesis (commit
 b5db97d) put repeaters on long wires in the ECO; its detailed route before the ECO ended at
 6 violations, but the ECO's route did not converge and every sign-off figure came out worse
-(setup -148.1 ps, hold -73.7 ps), so the repeaters were taken out of the ECO again and this
-table keeps the run of commit f77ef44 ([sign-off record](runs/signoff.rst), section ECO
+(setup -148.1 ps, hold -73.7 ps). The repeaters were taken out of the ECO again; an ECO without
+them on the same route did not converge in eight rounds either, for a cause not yet found.
+This table keeps the run of commit f77ef44 ([sign-off record](runs/signoff.rst), section ECO
 repeaters, commit b5db97d).
 
 | Target | Specification | Measured | Run |
