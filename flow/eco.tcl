@@ -88,90 +88,102 @@ global_route -start_incremental
 # b5db97d, gained 40 ps on the ECO's estimate, but the ECO's route ended at
 # 4,837 violations (routing record, section Route and ECO of commit b5db97d).
 #
-# Useful skew at the SC registers behind the head loop's clock gate
-# On the route of commit 7b3fa84 these registers (slot tags, offsets, lengths
-# and branch flags) ended the worst paths (-89.1 to -106.1 ps), while the next
-# worst endpoints, the ungated SC registers, stood at -69.8 ps and the paths
-# that the SC registers start have most of a cycle to spare. Four buffers go
-# on the gate's output net, next to the gate, so that its enable keeps its
-# timing. The hold repair below pads their short inputs; it keeps 20 ps of
-# setup slack where it pads, so that it does not put its delay on the D
-# pins, where the long paths join the short ones.
-set sc_register [$block findInst {u_read_side.u_head_loop.sc_slot_brtag\[0\]_reg}]
-if {$sc_register eq "NULL"} {
-  utl::error FLW 113 "No SC register u_read_side.u_head_loop.sc_slot_brtag\[0\]_reg found."
-}
-set sc_gate {}
-set clock_net [[$sc_register findITerm CLK] getNet]
-while {$sc_gate eq {}} {
-  set driver [$clock_net getFirstOutput]
-  if {$driver eq "NULL"} {
-    utl::error FLW 114 "No clock gate found above the SC registers."
+# Useful skew at the SC registers
+# The SC registers end the head loop's paths, while the paths that they start
+# (into X1) have most of a cycle to spare. The clock-tree and global-route
+# stages plan their clock 80 ps after the other registers'. On the routed
+# block a leaf net of SC registers that still end failing paths gets up to
+# four buffers of its own, next to its first register, bounded as below.
+# Earlier runs delayed all 226 SC registers together (four buffers after the
+# head loop's clock gate, two on each ungated leaf); at commit b5db97d the
+# hold repair that followed put 596 delay cells into the routed block, and
+# the ECO's route did not converge (routing record, section Clock tree moved
+# by legalization). The hold repair below keeps 20 ps of setup slack where it
+# pads, so that it does not put its delay on the D pins, where the long paths
+# join the short ones.
+#
+# Pin slacks, since path objects kept across the buffer insertions below
+# made the timer crash in a trial.
+proc worst_pin_slack {pins property} {
+  set worst 1e6
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
   }
-  set driver_inst [$driver getInst]
-  set driver_master [[$driver_inst getMaster] getName]
-  if {[string match ICG* $driver_master]} {
-    set sc_gate $driver_inst
-  } elseif {[string match BUF* $driver_master]} {
-    set clock_net [[$driver_inst findITerm A] getNet]
-  } else {
-    utl::error FLW 114 "No clock gate found above the SC registers ($driver_master)."
-  }
+  return $worst
 }
-lassign [$sc_gate getLocation] gate_x gate_y
-set dbu [$block getDbUnitsPerMicron]
-for {set index 0} {$index < 4} {incr index} {
-  set gate_net [[$sc_gate findITerm GCLK] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$gate_net getName]] \
-    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-    -buffer_name sc_eco_clock_delay_$index -net_name sc_eco_clock_net_$index
-}
-utl::info FLW 115 "Four buffers after [$sc_gate getName] ahead of the SC registers' tree."
 
-# The ungated SC registers (slot valid bits, pass mask) were the next worst
-# (-69.8 and -56.5 ps). Their clock pins get two buffers of their own on each
-# leaf net. They hold their value through a multiplexer that slot_ready
-# selects, and the hold repair's setup margin keeps its delay off the
-# slot_ready net that the clock gates' enables share.
-set ungated_pins [dict create]
+set sc_leaves [dict create]
 foreach inst [$block getInsts] {
-  if {![string match "u_read_side.u_head_loop.sc_*_reg" [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  set gated 0
-  set walk $net
-  while {1} {
-    set driver [$walk getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    if {[$driver getInst] eq $sc_gate} {
-      set gated 1
-      break
-    }
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set walk [[[$driver getInst] findITerm A] getNet]
-  }
-  if {!$gated} {
-    dict lappend ungated_pins [$net getName] [get_pins "[$inst getName]/CLK"]
+  if {[string match "u_read_side.u_head_loop.sc_*_reg" [$inst getName]]} {
+    dict lappend sc_leaves [[[$inst findITerm CLK] getNet] getName] [get_cells [$inst getName]]
   }
 }
+if {[dict size $sc_leaves] == 0} {
+  utl::error FLW 113 "No SC register u_read_side.u_head_loop.sc_*_reg found."
+}
+set end_slacks [dict create]
+set start_slacks [dict create]
+dict for {net_name registers} $sc_leaves {
+  dict set end_slacks $net_name [worst_pin_slack [get_pins -of_objects $registers -filter "name == D"] slack_max]
+  dict set start_slacks $net_name \
+    [worst_pin_slack [get_pins -of_objects $registers -filter "direction == output"] slack_max]
+}
+unset_case_analysis [get_ports scan_en]
+set hold_slacks [dict create]
+dict for {net_name registers} $sc_leaves {
+  dict set hold_slacks $net_name \
+    [worst_pin_slack [get_pins -of_objects $registers -filter "direction == input && name != CLK"] slack_min]
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# The count of buffers on a leaf is bounded three ways: the setup that its
+# registers miss, the setup of the paths that they start (150 ps kept), and
+# their hold, so that the hold repair that follows has little to add on the
+# routed block (hold margin 10 ps plus the 25 ps of extra uncertainty below;
+# each buffer counted at its slow-corner delay). On the route of commit
+# b5db97d the SC registers' inputs held 2.0 to 24.7 ps of hold slack, so no
+# leaf had room for a buffer there.
+set dbu [$block getDbUnitsPerMicron]
+set delay_plan {}
+dict for {net_name registers} $sc_leaves {
+  set end_slack [dict get $end_slacks $net_name]
+  set start_slack [dict get $start_slacks $net_name]
+  set hold_slack [dict get $hold_slacks $net_name]
+  set buffers 0
+  while {$buffers < 4 && $end_slack + 20.0 * $buffers < 0.0 && $start_slack - 20.0 * ($buffers + 1) > 150.0
+      && $hold_slack - 20.0 * ($buffers + 1) > 35.0} {
+    incr buffers
+  }
+  utl::info FLW 131 [format "SC leaf %s: %d registers, setup %.1f ps at their inputs, %.1f ps on the\
+    paths that they start, hold %.1f ps; %d buffers." $net_name [llength $registers] $end_slack \
+    $start_slack $hold_slack $buffers]
+  if {$buffers > 0} {
+    lappend delay_plan $net_name $registers $buffers
+  }
+}
+
+set delayed_registers {}
 set leaf_index 0
-dict for {net_name pins} $ungated_pins {
+foreach {net_name registers buffers} $delay_plan {
+  set pins [get_pins -of_objects $registers -filter "name == CLK"]
   lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
     -location $location -buffer_name sc_eco_leaf_delay_${leaf_index}_0 -net_name sc_eco_leaf_net_${leaf_index}_0
-  set first_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$first_net getName]] \
-    -location $location -buffer_name sc_eco_leaf_delay_${leaf_index}_1 -net_name sc_eco_leaf_net_${leaf_index}_1
+  for {set index 1} {$index < $buffers} {incr index} {
+    set delayed_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$delayed_net getName]] \
+      -location $location -buffer_name sc_eco_leaf_delay_${leaf_index}_$index \
+      -net_name sc_eco_leaf_net_${leaf_index}_$index
+  }
+  lappend delayed_registers {*}$registers
   incr leaf_index
 }
-utl::info FLW 116 "Two buffers ahead of the ungated SC registers on each of $leaf_index leaf nets."
+utl::info FLW 116 "Delay buffers on $leaf_index leaf nets of the SC registers, [llength $delayed_registers]\
+  registers delayed."
 report_step "SC clock delayed"
 
 set start [clock seconds]
@@ -211,10 +223,15 @@ set_dont_touch $trunk_nets
 # hold by that estimate, and the block extracted after the ECO's route read
 # -11.0 ps at FF into sc_desc_err_reg, 140 ps behind its launching register.
 # Their clock pins get 25 ps more hold uncertainty while the repair runs.
-set sc_clock_pins [get_pins -of_objects [get_cells u_read_side.u_head_loop.sc_*_reg] -filter "name == CLK"]
-set_clock_uncertainty -hold 35 $sc_clock_pins
+set sc_clock_pins {}
+if {[llength $delayed_registers] > 0} {
+  set sc_clock_pins [get_pins -of_objects $delayed_registers -filter "name == CLK"]
+  set_clock_uncertainty -hold 35 $sc_clock_pins
+}
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 5
-unset_clock_uncertainty -hold $sc_clock_pins
+if {[llength $sc_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $sc_clock_pins
+}
 unset_dont_touch $trunk_nets
 set_flow_dont_use
 set_case_analysis 0 [get_ports scan_en]

@@ -16,6 +16,12 @@ proc step_time {name start} {
   utl::info FLW 52 [format "%s took %d s." $name [expr {[clock seconds] - $start}]]
 }
 
+proc report_step {name} {
+  utl::info FLW 80 [format "%s: setup %.1f ps, TNS %.2f ns, hold %.1f ps" $name \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # Routing layers
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the grid.
 # The adjustments keep a share of each layer's tracks for the detailed router.
@@ -73,6 +79,19 @@ estimate_parasitics -global_routing
 source $flow_dir/clock_balance.tcl
 set late_sinks [list u_read_side.u_head_loop.sc_*_reg 80.0]
 balance_clock_branches clk 10.0 90 BUFx4_ASAP7_75t_L grt_clock_delay -global_routing $late_sinks
+
+# The balancing buffers stand where the cells that they feed stand. They are
+# legalized and their nets routed now, before the repairs, so that the tree
+# keeps the arrivals that it was balanced to (routing record, section Clock
+# tree moved by legalization).
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+global_route -end_incremental -resistance_aware -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_step "Clock balanced"
+unset_case_analysis [get_ports scan_en]
 step_time "Clock balancing" $start
 
 # The detailed route lengthens the long nets again: with no margin here the
@@ -105,14 +124,47 @@ step_time "Hold repair" $start
 # record, section Estimate and route). An earlier incremental route at this
 # point ran over 25 minutes at an overflow of 460 with the default rounds;
 # the rounds are bounded here.
+#
+# The clock tree's cells stay where they are while the repaired cells are
+# legalized. At commit b5db97d legalization moved 74 of the tree's drivers,
+# the incremental route then took their nets round the congested centre
+# (the net of clkbuf_0_clk_regs went from 120 to 186 guides), and the
+# balanced arrivals moved by up to 55 ps: the SC registers came 36 ps
+# earlier and the head half's mark registers 55 ps later, which took the
+# worst setup slack from the repair's +0.2 ps to -132.8 ps (routing record,
+# section Clock tree moved by legalization).
+set_case_analysis 0 [get_ports scan_en]
+report_step "Repaired"
 set start [clock seconds]
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend clock_cells $inst
+    }
+  }
+}
+if {[llength $clock_cells] == 0} {
+  utl::error FLW 129 "No clock tree cell found to hold in place."
+}
+utl::info FLW 130 "[llength $clock_cells] clock tree cells held in place for legalization."
 global_route -start_incremental
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -resistance_aware -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/grt_congestion_final.rpt
 step_time "Detailed placement and incremental global route" $start
+estimate_parasitics -global_routing
+report_step "Legalized and routed again"
 
 write_db $build_dir/grt.odb
 
