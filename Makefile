@@ -255,8 +255,9 @@ check-utilization: $(BUILD)/scan.odb $(BUILD)/final.odb
 check-slvt: $(BUILD)/final.v
 	CHECK_NETLIST=$(BUILD)/final.v $(OPENROAD) checks/slvt_share.tcl
 
-check-clock-skew: $(BUILD)/final.odb $(BUILD)/final.spef
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(OPENROAD) checks/clock_skew.tcl
+check-clock-skew: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/eco.odb
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_SC_PLAN=$(BUILD)/eco_sc_plan.txt \
+		$(OPENROAD) checks/clock_skew.tcl
 
 check-through-bus: $(BUILD)/final.v
 	CHECK_NETLIST=$(BUILD)/final.v $(OPENROAD) checks/through_bus.tcl
@@ -278,8 +279,9 @@ check-cases: $(BUILD)/scan.odb $(BUILD)/cts.odb $(NETLIST) $(VIEWS)/ibq.lef $(BU
 		$(OPENROAD) tests/cases/clock_skew_late_register.tcl >> $(CASES)/cases.log 2>&1
 	CHECK_DB=$(CASES)/clock_skew_late_register.odb $(OPENROAD) checks/clock_skew.tcl > $(CASES)/clock_skew.out 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL  clk: register skew' $(CASES)/clock_skew.out
-	CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) checks/clock_skew.tcl > $(CASES)/clock_skew_no_eco.out 2>&1; \
-		test $$? -ne 0 && grep -q '^FAIL  clk: late registers less their offsets' $(CASES)/clock_skew_no_eco.out
+	CHECK_DB=$(BUILD)/cts.odb CHECK_SC_PLAN=tests/cases/clock_skew_sc_plan_late.txt $(OPENROAD) checks/clock_skew.tcl \
+		> $(CASES)/clock_skew_sc_plan_late.out 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL  clk: late registers less their offsets' $(CASES)/clock_skew_sc_plan_late.out
 	CASE_SOURCE=$(NETLIST) CASE_OUTPUT=$(CASES)/through_bus_broken.v \
 		$(OPENROAD) tests/cases/through_bus_broken.tcl >> $(CASES)/cases.log 2>&1
 	CHECK_NETLIST=$(CASES)/through_bus_broken.v $(OPENROAD) checks/through_bus.tcl > $(CASES)/through_bus.out 2>&1; \

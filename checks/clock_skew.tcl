@@ -5,22 +5,62 @@ source [file dirname [info script]]/common.tcl
 set skew_limit 100.0
 set macro_offset_limit 50.0
 
-# Useful skew at the SC registers of the head loop. The clock-tree stage
-# plans them 80 ps after the other registers (flow/cts.tcl), and the ECO
-# stage adds four buffers after the head loop's clock gate and two on each
-# leaf of the ungated SC registers (flow/eco.tcl), about 70 and 30 ps by their
-# effect on setup in a trial of the ECO's first steps on the route of commit
-# 7b3fa84. They form a group of their own: each, less its offset, must lie in
-# the same window round the registers' mean as the registers. The first
-# pattern that matches a register gives its offset.
+# Useful skew at the SC registers of the head loop. The clock-tree and
+# global-route stages plan them 80 ps after the other registers
+# (flow/cts.tcl, flow/grt.tcl). The ECO stage may delay some of their leaf
+# nets further and writes every SC register's planned offset to a file
+# (flow/eco.tcl), given in CHECK_SC_PLAN: a register or a pattern and its
+# offset in ps on each line. They form a group of their own: each, less its
+# offset, must lie in the same window round the registers' mean as the
+# registers.
 source $repository_dir/flow/clock_balance.tcl
 set late_pattern u_read_side.u_head_loop.sc_*_reg
-set late_sinks {
-  u_read_side.u_head_loop.sc_slot_brtag*_reg 150.0
-  u_read_side.u_head_loop.sc_slot_brvalid*_reg 150.0
-  u_read_side.u_head_loop.sc_slot_len*_reg 150.0
-  u_read_side.u_head_loop.sc_slot_off*_reg 150.0
-  u_read_side.u_head_loop.sc_*_reg 110.0
+set late_sinks [list $late_pattern 80.0]
+set plan_path [optional_input CHECK_SC_PLAN "plan of the SC registers' clock offsets"]
+set planned [dict create]
+set plan_patterns {}
+if {$plan_path ne ""} {
+  set channel [open $plan_path]
+  set line_number 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      close $channel
+      cannot_run "$plan_path line $line_number not understood: $line"
+    }
+    lassign $line name offset
+    if {[string first * $name] >= 0} {
+      lappend plan_patterns $name $offset
+    } else {
+      dict set planned $name $offset
+    }
+  }
+  close $channel
+  if {[dict size $planned] == 0 && [llength $plan_patterns] == 0} {
+    cannot_run "$plan_path plans no register"
+  }
+}
+
+# Planned offset of a late register's clock pin
+proc planned_offset {pin_name} {
+  global plan_path planned plan_patterns late_sinks
+  if {$plan_path eq ""} {
+    return [late_sink_offset $pin_name $late_sinks]
+  }
+  set register [file dirname $pin_name]
+  if {[dict exists $planned $register]} {
+    return [dict get $planned $register]
+  }
+  foreach {pattern offset} $plan_patterns {
+    if {[string match $pattern $register]} {
+      return $offset
+    }
+  }
+  cannot_run "$plan_path plans no offset for $register"
 }
 set clock_names {clk ring_clk}
 
@@ -210,9 +250,10 @@ puts "Clock arrival at each clock pin: the active edge, midway between its early
 puts "arrival, so that the 5% derate cancels. Slow corner, $sdc_path with propagated clocks."
 puts "Parasitics: $parasitics."
 puts "Registers are flops; the macros' clock pins are rclk and wclk. Skew = max - min over the registers."
-puts "Late: registers $late_pattern, planned after the registers' mean by:"
-foreach {pattern offset} $late_sinks {
-  puts "  $pattern $offset ps"
+if {$plan_path eq ""} {
+  puts "Late: registers $late_pattern, planned [lindex $late_sinks 1] ps after the registers' mean."
+} else {
+  puts "Late: registers $late_pattern, planned after the registers' mean as $plan_path gives."
 }
 puts "design: $path"
 puts ""
@@ -277,7 +318,7 @@ if {[dict get $late count] > 0 && $register_count > 0} {
   set high [expr {$mean + $skew_limit / 2.0}]
   set shifted {}
   foreach pin_name [dict get $figures clk late_pins] arrival [dict get $figures clk late_arrivals] {
-    lappend shifted [list [expr {$arrival - [late_sink_offset $pin_name $late_sinks]}] $pin_name]
+    lappend shifted [list [expr {$arrival - [planned_offset $pin_name]}] $pin_name]
   }
   set shifted [lsort -real -index 0 $shifted]
   lassign [lindex $shifted 0] first first_pin

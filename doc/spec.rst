@@ -1246,23 +1246,23 @@ takes the macros off the clock net before the tree is built and adds their buffe
 (``flow/cts.tcl``).
 
 The SC registers (slot offsets, lengths, tags, the pass mask) are clocked late on purpose,
-80 ps after the other registers as the clock-tree stage plans them, and later still after the
-ECO. The head loop's longest paths end there, and the SC registers' own
-paths into X1 have most of a cycle to spare (at least 356.9 ps of setup slack at SS on the
-routed block of commit 0a7db07). After the tree is built, the SC registers that share a leaf net
-with other registers get a leaf buffer of their own. The clock-tree and global-route stages then
-put delay buffers ahead of every branch that arrives early against its target: a high
-percentile of the other registers' arrivals, and 80 ps more for the SC registers
-(``flow/clock_balance.tcl``). The hold repair that follows pads the short paths into the SC
-registers. On the routed block the 5% derates still take about 45 ps from the SC paths, whose
-launch and capture clocks share only the root buffer, so the ECO stage adds four buffers after
-the head loop's clock gate, which clocks the slot tags, offsets, lengths and branch flags, and
-two on each leaf net of the ungated SC registers (slot valid bits, pass mask, valid, descriptor
-error), about 70 and 30 ps. The ungated ones hold their value through a multiplexer that
-``slot_ready`` selects, so their hold repair must stay off the ``slot_ready`` net, which every
-clock gate's enable shares: the ECO's hold repair keeps 20 ps of setup slack where it pads. The
-project's clock-skew check holds each SC register, less its planned offset (150 ps behind the
-gate, 110 ps for the ungated ones), to the registers' window.
+80 ps after the other registers. The head loop's longest paths end there, and the SC
+registers' own paths into X1 have most of a cycle to spare (at least 356.9 ps of setup slack
+at SS on the routed block of commit 0a7db07). After the tree is built, the SC registers that
+share a leaf net with other registers get a leaf buffer of their own. The clock-tree and
+global-route stages then put delay buffers ahead of every branch that arrives early against
+its target: a high percentile of the other registers' arrivals, and 80 ps more for the SC
+registers (``flow/clock_balance.tcl``). The global-route stage legalizes those buffers at once
+and holds the tree's cells in place while it legalizes its repairs, so that the balance holds
+to the end of the stage. The hold repair that follows the balancing pads the short paths into
+the SC registers. On the routed block the ECO stage may delay a leaf net of SC registers
+further, by up to four buffers, where its registers still end failing paths and both the
+setup of the paths that they start (150 ps kept) and their own hold (35 ps kept) leave room.
+The ungated SC registers hold their value through a multiplexer that ``slot_ready`` selects,
+so the hold repair must stay off the ``slot_ready`` net, which every clock gate's enable
+shares: the hold repairs keep 20 ps of setup slack where they pad. The project's clock-skew
+check holds each SC register, less its planned offset (80 ps, and 20 ps for each buffer that
+the ECO put on its leaf), to the registers' window.
 
 Clock gates are inferred by synthesis (the Yosys ``clockgate`` pass) from the register enables
 into ``ibq_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_L``. The RTL writes plain

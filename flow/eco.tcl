@@ -184,6 +184,23 @@ foreach {net_name registers buffers} $delay_plan {
 }
 utl::info FLW 116 "Delay buffers on $leaf_index leaf nets of the SC registers, [llength $delayed_registers]\
   registers delayed."
+
+# The planned offset of each SC register, for the clock-skew check
+# (checks/clock_skew.tcl): the global-route stage's 80 ps and 20 ps for each
+# buffer put in here.
+set leaf_buffers [dict create]
+foreach {net_name registers buffers} $delay_plan {
+  dict set leaf_buffers $net_name $buffers
+}
+set plan_file [open $build_dir/eco_sc_plan.txt w]
+puts $plan_file "# Planned clock offsets of the SC registers in ps, written by flow/eco.tcl"
+dict for {net_name registers} $sc_leaves {
+  set buffers [expr {[dict exists $leaf_buffers $net_name] ? [dict get $leaf_buffers $net_name] : 0}]
+  foreach register $registers {
+    puts $plan_file "[get_full_name $register] [format %.1f [expr {80.0 + 20.0 * $buffers}]]"
+  }
+}
+close $plan_file
 report_step "SC clock delayed"
 
 set start [clock seconds]

@@ -293,9 +293,9 @@ Known weaknesses, not yet answered by a test or a run:
   of the same database (52 and 15); at 2d23ded and bf1c1d0 it did not stop and the counts agree (11 and
   25 besides the cut shorts on the obstructions), but the earlier mismatch's cause was not found.
 - The ECO's SC clock buffers are counted, not timed, into the clock-skew check's planned
-  offsets: 150 ps behind the head loop's gate and 110 ps for the ungated SC registers are the
-  clock-tree stage's 80 ps plus the buffers' effect on setup in a trial of the ECO's first
-  steps (about 70 and 30 ps).
+  offsets: the ECO writes each SC register's offset as the global-route stage's 80 ps plus
+  20 ps for each buffer on its leaf net (``BUILD/eco_sc_plan.txt``), and 20 ps is an estimate
+  of a BUFx4 with a short net at SS.
 - A flow stage's script must not be edited while the stage runs: OpenROAD read the changed
   file at the end of the hold-only ECO of this session's route, which stopped before it wrote
   its database.
