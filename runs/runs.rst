@@ -666,3 +666,27 @@ router's count of violations. Area is standard cells plus macros.
      - 3,241 after eight rounds of the ECO's router
      - 
      - routing.rst (Route and ECO of commit b5db97d)
+   * - Global route with the balancing buffers legalized at once and the clock tree held in
+       place, from the clock tree of the b5db97d run (``make grt``, ``route`` at a6fd827,
+       ``THREADS=14``)
+     - a6fd827
+     - detailed route
+     - -227.8 after balancing; -14.2 after the repairs; -54.4 at the stage's end; -73.2 routed
+     - -0.87 at the stage's end; -4.54 routed
+     - -5.4 at the stage's end; -7.4 routed
+     - 107
+     - 18 routed
+     - 
+     - routing.rst (Clock tree moved by legalization; Route and ECO of commit a6fd827)
+   * - ECO with the SC clock delay per leaf bounded by hold, on the route of the row above
+       (``make eco``, ``final``, ``signoff`` at 202d1fe, ``THREADS=14``)
+     - 202d1fe
+     - sign-off (SIGNOFF OPEN, 22 passed; every failure pending)
+     - -73.2 after the ECO (no SC delay); -73.3 on the ECO's route; -44.5 after the swaps;
+       sign-off -44.5
+     - -0.30 after the swaps
+     - +10.0 by the ECO's estimate; sign-off +2.5 at FF, met at every corner
+     - 107
+     - 112 by the ECO's router; sign-off 4
+     - 10,280.3
+     - signoff.rst (Clock tree held through the global route, commit 202d1fe)

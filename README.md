@@ -13,43 +13,36 @@ resolved-branch bus passes through in exactly two cycles. The block is built fla
 
 The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
 checkout through every stage to a final database and GDS. The latest sign-off run (commit
-f77ef44) ends in SIGNOFF OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew)
+202d1fe) ends in SIGNOFF OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew)
 stands on a row of `signoff/pending`, with its figure and cause (see Status). The RTL is frozen
 (see RTL freeze).
 
 ## Targets and measured results
 
-Figures of the latest complete run: `make pdn` and `make scan` at commit 4e45e45, `make place`
-to `make signoff` at commit fa28ccc, then `make eco` and `make signoff` again at commit f77ef44,
-all at 14 threads, on the build folder of the same session's synthesis and floorplan
-([sign-off record](runs/signoff.rst), sections Grid at a third of the macro pairs' pitch,
-commit 70436ae, and ECO with the SC registers' hold margin, commit f77ef44). Where an earlier
-run read better, its figure is given too. A later complete run from synthesis (commit
-b5db97d) put repeaters on long wires in the ECO; its detailed route before the ECO ended at
-6 violations, but the ECO's route did not converge and every sign-off figure came out worse
-(setup -148.1 ps, hold -73.7 ps). The repeaters were taken out of the ECO again; an ECO without
-them on the same route did not converge in eight rounds either, for a cause not yet found.
-This table keeps the run of commit f77ef44 ([sign-off record](runs/signoff.rst), section ECO
-repeaters, commit b5db97d).
+Figures of the latest complete run: the build folder of the run of commit b5db97d (synthesis
+to clock tree at the stage scripts of commit f77ef44), then `make grt` and `make route` at
+commit a6fd827, and `make eco`, `final` and `signoff` at commit 202d1fe, all at 14 threads
+([sign-off record](runs/signoff.rst), section Clock tree held through the global route,
+commit 202d1fe). Where an earlier run read better, its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -41.3 ps worst setup slack at SS on 17 endpoints, through a 104 um net of the head loop's cone (+133.4 ps at TT, +191.6 ps at FF); not met (+2.3 ps at 8c868d3) | f77ef44 |
-| Hold | at FF, 10 ps uncertainty | +9.5 ps at FF, +16.9 ps at TT, +27.0 ps at SS; met | f77ef44 |
-| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | f77ef44 |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | f77ef44 (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | f77ef44 |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | f77ef44 |
-| Cells | about 50,000 | 47,500 at synthesis, 63,365 placed after routing | f77ef44 |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start, 56.3% after routing | `checks/utilization.tcl`, f77ef44 |
-| SLVT share | at most 28% of cells | 11.69% of 63,365 cells | `checks/slvt_share.tcl`, f77ef44 |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS | `make scan-flush`, `make scan-shift-timing`, f77ef44 |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 83.6 ps on clk, 13.4 ps on ring_clk, macros 31.0 ps from the mean; the late SC registers less their planned offsets stand up to 28 ps outside their window; not met | `checks/clock_skew.tcl`, f77ef44 |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 182.2 ps after the mean at SS; clock slew 88.5 ps at TT on 15 pins; not met | f77ef44 |
-| Signal routing | M1 to M7, no violation | 76 violations by sign-off's check, 73 of them at the strap column x = 118.9 um in the compaction band (23 at 70436ae); LVS 8 shorted groups (4 at 70436ae); DRC: V1.S.3, 15 markers at the strap columns, beyond a stock block's classes; not met | f77ef44 |
-| Static IR drop | within 3% per rail | 1.66%; met | f77ef44 |
-| Slew | Liberty and sign-off limits | 24 pins over at SS, worst 0.507 ns on the same long net (8 at bf1c1d0); not met | f77ef44 |
-| Power | (no target) | 136.1 mW on the sustained workload, at TT | f77ef44 |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -44.5 ps worst setup slack at SS on 15 endpoints, TNS -0.30 ns, on the head loop's paths into the SC registers (+119.8 ps at TT, +170.9 ps at FF); not met (-41.3 ps at f77ef44, +2.3 ps at 8c868d3) | 202d1fe |
+| Hold | at FF, 10 ps uncertainty | +2.5 ps at FF, +13.5 ps at TT, +23.6 ps at SS; met | 202d1fe |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 202d1fe |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 202d1fe (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 202d1fe |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 202d1fe |
+| Cells | about 50,000 | 47,500 at synthesis, 63,112 placed after routing | 202d1fe |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start | `checks/utilization.tcl`, 202d1fe |
+| SLVT share | at most 28% of cells | 12.22% of 63,112 cells | `checks/slvt_share.tcl`, 202d1fe |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS (worst hold +22.0 ps at FF) | `make scan-flush`, `make scan-shift-timing`, 202d1fe |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 61.1 ps on clk, 13.2 ps on ring_clk, macros 17.0 ps from the mean; the SC registers less their planned 80 ps within the registers' window (410.0 to 461.2 ps against 371.7 to 471.7 ps); met | `checks/clock_skew.tcl`, 202d1fe |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 93.8 ps after the mean at SS; clock slew 93.5 ps at TT on 15 pins of bank 0's hold registers; not met | 202d1fe |
+| Signal routing | M1 to M7, no violation | 4 items by sign-off's check (2 shorts, 1 M6 spacing at the strap column x = 119.0 um); LVS 2 shorts; DRC: V1.S.3, 15 markers, and M6.S.1, 2, beyond a stock block's classes; not met | 202d1fe |
+| Static IR drop | within 3% per rail | VDD 1.93%, VSS 1.55%; met | 202d1fe |
+| Slew | Liberty and sign-off limits | 29 pins over at SS, worst 0.384 ns (8 at bf1c1d0); not met | 202d1fe |
+| Power | (no target) | 136.0 mW on the sustained workload, at TT | 202d1fe |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -234,9 +227,9 @@ except the bus plan and the register skew: scan flush, timed scan shift at FF an
 four-state check, utilization, SLVT share and through bus. The view check failed in the release
 run, because it took the timing models' pg_pins for signal pins; corrected in commit 28a67ce,
 it passes on the release run's views (`make check-views`, all eight sessions).
-In the latest sign-off run (commit f77ef44) the own checks fail on the bus plan and on the
-clock-skew check's window for the late SC registers; register skew (83.6 ps) and the views now
-pass, since every output port's buffer stands at its pin.
+In the latest sign-off run (commit 202d1fe) the own checks fail on the bus plan only. The
+clock-skew check passes since the global-route stage keeps the clock tree as it was balanced
+and the clock-skew check reads the SC registers' planned offsets from the ECO's plan file.
 
 Known weaknesses, not yet answered by a test or a run:
 
