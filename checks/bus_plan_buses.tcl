@@ -106,7 +106,7 @@ set mark_half_registers {^u_read_side\.u_(head|next)_half\.\w+?(\[\d+\])?_reg$}
 set head_loop_registers {^u_read_side\.u_head_loop\.\w+?(\[\d+\])?_reg$}
 set x1_registers {^u_compact\.g_slot\[\d\]\.u_x1\.x1_\w+?(\[\d+\])?_reg$|^u_compact\.x1_group_err_reg$}
 set x2_registers {^u_compact\.g_slot\[\d\]\.u_x2\.x2_\w+?(\[\d+\])?_reg$|^u_compact\.x2_group_err_reg$}
-set out_registers {^u_compact\.u_slot_out\.slot_\w+?(\[\d+\])?_reg$}
+set out_registers {^u_compact\.u_slot_out\.(slot_\w+?|out_valid)(\[\d+\])?_reg$}
 set east_station {^u_station_east\.out_\w+?(\[\d+\])?_reg$}
 set west_station {^u_station_west\.out_\w+?(\[\d+\])?_reg$}
 

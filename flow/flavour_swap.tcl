@@ -47,12 +47,13 @@ proc path_cells {paths} {
 
 # Rounds of swaps: every cell on the worst path of each endpoint within the
 # margin goes to its SLVT twin. Returns the swapped cells with their former
-# masters.
+# masters. The slack bounds of find_timing_paths are in the timer's time unit,
+# which the ASAP7 Liberty sets to 1 ps, so the margins pass unscaled.
 proc swap_critical_flavours {margin_ps max_rounds max_paths} {
   set swapped [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 \
-      -slack_max [expr {$margin_ps * 1e-12}]]
+      -slack_max $margin_ps]
     set count 0
     dict for {name master} [path_cells $paths] {
       set twin [flavour_twin $master]
@@ -79,7 +80,7 @@ proc swap_critical_flavours {margin_ps max_rounds max_paths} {
 # masters
 proc restore_hold_flavours {swapped margin_ps max_paths} {
   set paths [find_timing_paths -path_delay min -group_path_count $max_paths -endpoint_path_count 1 \
-    -slack_max [expr {$margin_ps * 1e-12}]]
+    -slack_max $margin_ps]
   set restored 0
   dict for {name master} [path_cells $paths] {
     if {[dict exists $swapped $name]} {
@@ -87,7 +88,7 @@ proc restore_hold_flavours {swapped margin_ps max_paths} {
       incr restored
     }
   }
-  utl::info FLW 101 [format "%d swapped cells restored on %d paths that miss hold, hold %.1f ps." \
+  utl::info FLW 101 [format "%d swapped cells restored on %d paths within the hold margin, hold %.1f ps." \
     $restored [llength $paths] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   return $restored
 }

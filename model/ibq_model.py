@@ -45,6 +45,7 @@ class Slot:
     span: list
     brvalid: bool
     brtag: int
+    end_seq: int = None
     data: bytes = b""
     poison: object = False
 
@@ -142,7 +143,7 @@ def head_step(head, held, window, limit):
             brvalid = end_chunk.brvalid and end_byte == end_chunk.last
             span = [positions[i][:2] for i in range(first_byte, first_byte + length)]
             slots.append(Slot(ring_position(seq, j), length, span, brvalid,
-                              end_chunk.brtag if brvalid else 0))
+                              end_chunk.brtag if brvalid else 0, end_seq))
             previous_end = end
         last_end = ends[count - 1]
         end_seq, end_byte, end_chunk = positions[last_end]
@@ -155,7 +156,7 @@ def head_step(head, held, window, limit):
 
     # Rule 3: no end mark in a fully decided window
     if all(c is not None for (_, _, c) in positions):
-        slot = Slot(ring_position(head_seq, offset), 0, [], False, 0)
+        slot = Slot(ring_position(head_seq, offset), 0, [], False, 0, head_seq)
         passed = [(head_seq, j) for j in range(offset, chunk.last + 1)]
         return Step(3, [slot], (head_seq + 1, None), [head_seq], passed)
 
@@ -306,6 +307,10 @@ class ReadSide:
                 flags = [self.ring_error((slot.ring_offset + t) % RING_BYTES)
                          for t in range(SLOT_BYTES)]
                 slot.poison = None if None in flags else any(flags)
+            # Descriptor checks of the chunks of bytes 0..len-1 and of the end mark's chunk
+            sources = {s for (s, j) in slot.span} | {slot.end_seq}
+            if any(self.byte_chunk(s, 0, cycle).desc_err for s in sources):
+                slot.poison = True
         passed_err = any(self.byte_chunk(s, j, cycle).byte_err[j] for (s, j) in group.passed)
         group.error = passed_err or group.desc_err
         if group.error and not group.poisoned():
@@ -591,6 +596,21 @@ def case_slot_limit():
     return groups(model), [(8, [4, 4, 4]), (9, [4, 4, 4]), (10, [4, 4])]
 
 
+def case_descriptor_poison():
+    """first 16 stored as 0 under SLOT_LIMIT 2: every slot of the chunk is poisoned."""
+    chunks = [
+        make_chunk([4] * 8, first=0, desc_err=True),
+        make_chunk([4] * 8, tag=1),
+    ]
+    model = ReadSide(32, slot_limit=2).run(back_to_back(chunks), 24)
+    poison = [[s.poison for s in g.slots] for (c, g) in model.transfers]
+    got = groups(model) + [("poison", poison), ("mchk_err", model.mchk_cycles)]
+    expected = [(c, [4, 4]) for c in range(8, 16)]
+    expected += [("poison", [[True, True]] * 4 + [[False, False]] * 4),
+                 ("mchk_err", [9, 10, 11, 12])]
+    return got, expected
+
+
 def case_poison():
     chunks = [make_chunk([4] * 8, byte_err=[5])]
     model = ReadSide(32).run(back_to_back(chunks), 20, ready=lambda c: c != 8)
@@ -677,6 +697,7 @@ SELFTESTS = [
     ("malformed marks", case_malformed),
     ("slot limit 3", case_slot_limit),
     ("poisoned slot and a stall", case_poison),
+    ("descriptor error in every group of its chunk", case_descriptor_poison),
     ("wait for a half that is not ready", case_half_not_ready),
     ("invalid bytes occupy window positions", case_invalid_positions),
     ("one-cycle stalls at every phase", case_stalls),

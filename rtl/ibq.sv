@@ -67,10 +67,12 @@ module ibq
 
   logic [RING_BYTES-1:0][7:0]        ring_byte;
   logic [RING_BYTES-1:0]             ring_err;
+  logic [BANKS-1:0]                  ring_desc_err;
   logic                              sc_valid;
   logic [SLOTS-1:0]                  sc_slot_valid;
   logic [SLOTS-1:0][5:0]             sc_slot_off;
   logic [SLOTS-1:0][LEN_BITS-1:0]    sc_slot_len;
+  logic [SLOTS-1:0]                  sc_slot_end_odd;
   logic [SLOTS-1:0]                  sc_slot_brvalid;
   logic [SLOTS-1:0][BRTAG_BITS-1:0]  sc_slot_brtag;
   logic [RING_BYTES-1:0]             sc_pass_mask;
@@ -167,10 +169,12 @@ module ibq
     .rd_data         (rd_data),
     .ring_byte       (ring_byte),
     .ring_err        (ring_err),
+    .ring_desc_err   (ring_desc_err),
     .sc_valid        (sc_valid),
     .sc_slot_valid   (sc_slot_valid),
     .sc_slot_off     (sc_slot_off),
     .sc_slot_len     (sc_slot_len),
+    .sc_slot_end_odd (sc_slot_end_odd),
     .sc_slot_brvalid (sc_slot_brvalid),
     .sc_slot_brtag   (sc_slot_brtag),
     .sc_pass_mask    (sc_pass_mask),
@@ -184,10 +188,12 @@ module ibq
     .slot_ready      (slot_ready),
     .ring_byte       (ring_byte),
     .ring_err        (ring_err),
+    .ring_desc_err   (ring_desc_err),
     .sc_valid        (sc_valid),
     .sc_slot_valid   (sc_slot_valid),
     .sc_slot_off     (sc_slot_off),
     .sc_slot_len     (sc_slot_len),
+    .sc_slot_end_odd (sc_slot_end_odd),
     .sc_slot_brvalid (sc_slot_brvalid),
     .sc_slot_brtag   (sc_slot_brtag),
     .sc_pass_mask    (sc_pass_mask),

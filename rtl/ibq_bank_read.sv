@@ -16,11 +16,13 @@ module ibq_bank_read
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BYTE_MACROS-1:0][WORD_BITS-1:0]  rd_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                   rd_desc_err,
   output logic [BANK_ADDR_BITS-1:0]              rd_addr,
   output logic                                   rd_en,
   output logic                                   fresh,
   output logic                                   byte_load,
-  output logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  byte_lane
+  output logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  byte_lane,
+  output logic                                   byte_desc_err
 );
 
   logic [BANK_ADDR_BITS:0]                written;
@@ -30,6 +32,7 @@ module ibq_bank_read
   logic                                   held;
   logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  read_lane;
   logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  hold_lane;
+  logic                                   hold_desc_err;
 
   // Byte lanes of the read words
   for (genvar k = 0; k < CHUNK_BYTES; k++) begin : g_lane
@@ -91,11 +94,13 @@ module ibq_bank_read
   always_ff @(posedge clk) begin
     if (stall & due) begin
       hold_lane <= read_lane;
+      hold_desc_err <= rd_desc_err;
     end
   end
 
   assign byte_load = ~stall & (due | held);
   assign byte_lane = held ? hold_lane : read_lane;
+  assign byte_desc_err = held ? hold_desc_err : rd_desc_err;
 
   // Checks
   a_load_written : assert property (@(posedge clk) disable iff (rst) !load || rd_en);

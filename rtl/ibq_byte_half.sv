@@ -1,5 +1,5 @@
-// Byte half of one bank: the data bytes of the chunk in the mark half and an error flag per byte
-// from the parity check of its 11-bit lane
+// Byte half of one bank: the data bytes of the chunk in the mark half, an error flag per byte
+// from the parity check of its 11-bit lane, and the chunk's descriptor check result
 module ibq_byte_half
   import ibq_pkg::*;
 (
@@ -7,8 +7,10 @@ module ibq_byte_half
   input  logic                                   rst,
   input  logic                                   load,
   input  logic [CHUNK_BYTES-1:0][LANE_BITS-1:0]  lane,
+  input  logic                                   lane_desc_err,
   output logic [CHUNK_BYTES-1:0][7:0]            data,
-  output logic [CHUNK_BYTES-1:0]                 err
+  output logic [CHUNK_BYTES-1:0]                 err,
+  output logic                                   desc_err
 );
 
   logic [CHUNK_BYTES-1:0][7:0]  lane_data;
@@ -30,8 +32,10 @@ module ibq_byte_half
   always_ff @(posedge clk) begin
     if (rst) begin
       err <= '0;
+      desc_err <= 1'b0;
     end else if (load) begin
       err <= lane_err;
+      desc_err <= lane_desc_err;
     end
   end
 

@@ -16,10 +16,12 @@ module ibq_compact
   input  logic                                   slot_ready,
   input  logic [RING_BYTES-1:0][7:0]             ring_byte,
   input  logic [RING_BYTES-1:0]                  ring_err,
+  input  logic [BANKS-1:0]                       ring_desc_err,
   input  logic                                   sc_valid,
   input  logic [SLOTS-1:0]                       sc_slot_valid,
   input  logic [SLOTS-1:0][OFFSET_BITS-1:0]      sc_slot_off,
   input  logic [SLOTS-1:0][LEN_BITS-1:0]         sc_slot_len,
+  input  logic [SLOTS-1:0]                       sc_slot_end_odd,
   input  logic [SLOTS-1:0]                       sc_slot_brvalid,
   input  logic [SLOTS-1:0][BRTAG_BITS-1:0]       sc_slot_brtag,
   input  logic [RING_BYTES-1:0]                  sc_pass_mask,
@@ -46,6 +48,7 @@ module ibq_compact
   logic [SLOTS-1:0][SPAN_BYTES-1:0]      x1_span_err;
   logic [SLOTS-1:0][SHIFT_BITS-1:0]      x1_shift;
   logic [SLOTS-1:0][LEN_BITS-1:0]        x1_len;
+  logic [SLOTS-1:0]                      x1_desc_err;
   logic [SLOTS-1:0]                      x1_brvalid;
   logic [SLOTS-1:0][BRTAG_BITS-1:0]      x1_brtag;
 
@@ -94,15 +97,18 @@ module ibq_compact
       .sc_valid     (sc_slot_taken[i]),
       .sc_offset    (sc_slot_off[i]),
       .sc_len       (sc_slot_len[i]),
+      .sc_end_odd   (sc_slot_end_odd[i]),
       .sc_brvalid   (sc_slot_brvalid[i]),
       .sc_brtag     (sc_slot_brtag[i]),
       .ring_byte    (ring_byte),
       .ring_err     (ring_err),
+      .ring_desc_err (ring_desc_err),
       .x1_valid     (x1_valid[i]),
       .x1_span_byte (x1_span_byte[i]),
       .x1_span_err  (x1_span_err[i]),
       .x1_shift     (x1_shift[i]),
       .x1_len       (x1_len[i]),
+      .x1_desc_err  (x1_desc_err[i]),
       .x1_brvalid   (x1_brvalid[i]),
       .x1_brtag     (x1_brtag[i])
     );
@@ -116,6 +122,7 @@ module ibq_compact
       .x1_span_err  (x1_span_err[i]),
       .x1_shift     (x1_shift[i]),
       .x1_len       (x1_len[i]),
+      .x1_desc_err  (x1_desc_err[i]),
       .x1_brvalid   (x1_brvalid[i]),
       .x1_brtag     (x1_brtag[i]),
       .x2_valid     (x2_valid[i]),

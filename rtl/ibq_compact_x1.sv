@@ -1,4 +1,5 @@
-// Compaction stage X1 of one slot: the 8-byte-aligned ring span that holds the slot's 15 bytes
+// Compaction stage X1 of one slot: the 8-byte-aligned ring span that holds the slot's 15 bytes,
+// and the descriptor check results of the chunks that the slot comes from
 module ibq_compact_x1
   import ibq_pkg::*;
 #(
@@ -15,15 +16,18 @@ module ibq_compact_x1
   input  logic                            sc_valid,
   input  logic [OFFSET_BITS-1:0]          sc_offset,
   input  logic [LEN_BITS-1:0]             sc_len,
+  input  logic                            sc_end_odd,
   input  logic                            sc_brvalid,
   input  logic [BRTAG_BITS-1:0]           sc_brtag,
   input  logic [RING_BYTES-1:0][7:0]      ring_byte,
   input  logic [RING_BYTES-1:0]           ring_err,
+  input  logic [1:0]                      ring_desc_err,
   output logic                            x1_valid,
   output logic [SPAN_BYTES-1:0][7:0]      x1_span_byte,
   output logic [SPAN_BYTES-1:0]           x1_span_err,
   output logic [SHIFT_BITS-1:0]           x1_shift,
   output logic [LEN_BITS-1:0]             x1_len,
+  output logic                            x1_desc_err,
   output logic                            x1_brvalid,
   output logic [BRTAG_BITS-1:0]           x1_brtag
 );
@@ -31,6 +35,7 @@ module ibq_compact_x1
   logic [BASES-1:0]           base_select;
   logic [SPAN_BYTES-1:0][7:0] span_byte;
   logic [SPAN_BYTES-1:0]      span_err;
+  logic                       desc_err;
 
   // Span base
   // The high offset bits pick one of eight 8-byte-aligned bases, decoded once per slot.
@@ -54,6 +59,11 @@ module ibq_compact_x1
     end
   end
 
+  // Descriptor errors
+  // A slot comes from the chunk of its end mark and, when it has bytes, from the chunk of its first
+  // byte. A malformed slot's offset can lie outside its chunk, so only its end mark counts.
+  assign desc_err = ring_desc_err[sc_end_odd] | ((sc_len != '0) & ring_desc_err[sc_offset[OFFSET_BITS-1]]);
+
   // X1 register
   always_ff @(posedge clk) begin
     if (load) begin
@@ -71,6 +81,7 @@ module ibq_compact_x1
       x1_span_err <= span_err;
       x1_shift <= sc_offset[SHIFT_BITS-1:0];
       x1_len <= sc_len;
+      x1_desc_err <= desc_err;
       x1_brvalid <= sc_brvalid;
       x1_brtag <= sc_brtag;
     end

@@ -1,4 +1,5 @@
-// Compaction stage X2 of one slot: the slot's 15 bytes from its span and the slot's poison
+// Compaction stage X2 of one slot: the slot's 15 bytes from its span and the slot's poison from
+// its bytes' error flags and its chunks' descriptor checks
 module ibq_compact_x2
   import ibq_pkg::*;
 #(
@@ -15,6 +16,7 @@ module ibq_compact_x2
   input  logic [SPAN_BYTES-1:0]           x1_span_err,
   input  logic [SHIFT_BITS-1:0]           x1_shift,
   input  logic [LEN_BITS-1:0]             x1_len,
+  input  logic                            x1_desc_err,
   input  logic                            x1_brvalid,
   input  logic [BRTAG_BITS-1:0]           x1_brtag,
   output logic                            x2_valid,
@@ -49,7 +51,7 @@ module ibq_compact_x2
   end
 
   // Error flags of bytes 0..len-1
-  // A malformed slot (length 0) has no poison of its own. Its 15 bytes can reach into a half that
+  // A malformed slot (length 0) has no byte poison of its own. Its 15 bytes can reach into a half that
   // does not hold its chunk yet, and the group error already covers the bytes that it passed over.
   always_comb begin
     byte_poison = 1'b0;
@@ -68,7 +70,7 @@ module ibq_compact_x2
         x2_poison <= 1'b0;
       end else begin
         x2_valid <= x1_valid;
-        x2_poison <= x1_valid & byte_poison;
+        x2_poison <= x1_valid & (byte_poison | x1_desc_err);
       end
     end
   end

@@ -22,6 +22,7 @@ module ibq_credit
   logic                    grant;
   logic                    pending_load;
   logic [PENDING_BITS-1:0] pending_next;
+  logic                    credit_out;
 
   // Start delay
   // The counter is preset at the reset edges and reaches zero CREDIT_DELAY - 1 edges after
@@ -48,8 +49,12 @@ module ibq_credit
   end
 
   // Credit output register
+  // The register clears only at the edge that ends the first reset cycle, so the output is gated
+  // with rst as well.
   always_ff @(posedge clk) begin
-    chk_credit <= grant & ~rst;
+    credit_out <= grant & ~rst;
   end
+
+  assign chk_credit = credit_out & ~rst;
 
 endmodule

@@ -44,6 +44,7 @@ module ibq_head_loop
   output logic [SLOTS-1:0]                    sc_slot_valid,
   output logic [SLOTS-1:0][5:0]               sc_slot_off,
   output logic [SLOTS-1:0][LEN_BITS-1:0]      sc_slot_len,
+  output logic [SLOTS-1:0]                    sc_slot_end_odd,
   output logic [SLOTS-1:0]                    sc_slot_brvalid,
   output logic [SLOTS-1:0][BRTAG_BITS-1:0]    sc_slot_brtag,
   output logic [RING_BYTES-1:0]               sc_pass_mask,
@@ -176,6 +177,7 @@ module ibq_head_loop
   logic [SLOTS-1:0]                   slot_valid_next;
   logic [SLOTS-1:0][5:0]              slot_off_next;
   logic [SLOTS-1:0][LEN_BITS-1:0]     slot_len_next;
+  logic [SLOTS-1:0]                   slot_end_odd_next;
   logic [SLOTS-1:0]                   slot_brvalid_next;
   logic [SLOTS-1:0][BRTAG_BITS-1:0]   slot_brtag_next;
   logic [PAIR-1:0]                    pass_pair;
@@ -448,6 +450,9 @@ module ibq_head_loop
       assign length[b] = |(slot_end[k] & len_at[b]);
     end
 
+    // Bank of the chunk that holds the end mark; the head chunk's for a slot without one
+    assign slot_end_odd_next[k] = (|slot_end[k][PAIR-1:CHUNK_BYTES]) ^ cur;
+
     assign branch_head = |(slot_end[k][CHUNK_BYTES-1:0] & pair_branch[CHUNK_BYTES-1:0]);
     assign branch_next = |(slot_end[k][PAIR-1:CHUNK_BYTES] & pair_branch[PAIR-1:CHUNK_BYTES]);
 
@@ -507,6 +512,7 @@ module ibq_head_loop
     if (~stall | rst) begin
       sc_slot_off <= slot_off_next;
       sc_slot_len <= slot_len_next;
+      sc_slot_end_odd <= slot_end_odd_next;
       sc_slot_brvalid <= slot_brvalid_next;
       sc_slot_brtag <= slot_brtag_next;
     end

@@ -19,10 +19,12 @@ module ibq_read_side
   input  logic [BANKS-1:0][MACROS-1:0][WORD_BITS-1:0]   rd_data,
   output logic [RING_BYTES-1:0][7:0]                    ring_byte,
   output logic [RING_BYTES-1:0]                         ring_err,
+  output logic [BANKS-1:0]                              ring_desc_err,
   output logic                                          sc_valid,
   output logic [SLOTS-1:0]                              sc_slot_valid,
   output logic [SLOTS-1:0][5:0]                         sc_slot_off,
   output logic [SLOTS-1:0][LEN_BITS-1:0]                sc_slot_len,
+  output logic [SLOTS-1:0]                              sc_slot_end_odd,
   output logic [SLOTS-1:0]                              sc_slot_brvalid,
   output logic [SLOTS-1:0][BRTAG_BITS-1:0]              sc_slot_brtag,
   output logic [RING_BYTES-1:0]                         sc_pass_mask,
@@ -36,6 +38,7 @@ module ibq_read_side
   logic [BANKS-1:0]                                 fresh;
   logic [BANKS-1:0]                                 byte_load;
   logic [BANKS-1:0][CHUNK_BYTES-1:0][LANE_BITS-1:0] byte_lane;
+  logic [BANKS-1:0]                                 byte_desc_err;
   logic [BANKS-1:0][4:0]                            bank_first;
 
   // Read words decoded by bank
@@ -77,6 +80,7 @@ module ibq_read_side
 
   logic [BANKS-1:0][CHUNK_BYTES-1:0][7:0]           bank_byte;
   logic [BANKS-1:0][CHUNK_BYTES-1:0]                bank_err;
+  logic [BANKS-1:0]                                 bank_desc_err;
 
   // Bank of the next chunk written
   // The write side writes chunks in order from chunk 0 after reset, so the parity of the tail
@@ -101,11 +105,13 @@ module ibq_read_side
       .write     (bank_write[b]),
       .load      (bank_load[b]),
       .rd_word   (rd_data[b][BYTE_MACROS-1:0]),
+      .rd_desc_err (read_desc_err[b]),
       .rd_addr   (rd_addr[b]),
       .rd_en     (rd_en[b]),
       .fresh     (fresh[b]),
       .byte_load (byte_load[b]),
-      .byte_lane (byte_lane[b])
+      .byte_lane (byte_lane[b]),
+      .byte_desc_err (byte_desc_err[b])
     );
 
     ibq_mark_decode u_mark_decode (
@@ -124,9 +130,11 @@ module ibq_read_side
       .clk  (clk),
       .rst  (rst),
       .load (byte_load[b]),
-      .lane (byte_lane[b]),
-      .data (bank_byte[b]),
-      .err  (bank_err[b])
+      .lane          (byte_lane[b]),
+      .lane_desc_err (byte_desc_err[b]),
+      .data          (bank_byte[b]),
+      .err           (bank_err[b]),
+      .desc_err      (bank_desc_err[b])
     );
 
     assign bank_first[b] = read_first[b];
@@ -243,6 +251,7 @@ module ibq_read_side
     .sc_slot_valid   (sc_slot_valid),
     .sc_slot_off     (sc_slot_off),
     .sc_slot_len     (sc_slot_len),
+    .sc_slot_end_odd (sc_slot_end_odd),
     .sc_slot_brvalid (sc_slot_brvalid),
     .sc_slot_brtag   (sc_slot_brtag),
     .sc_pass_mask    (sc_pass_mask),
@@ -253,5 +262,6 @@ module ibq_read_side
   // Window ring: ring byte {b, j} is byte j of bank b's byte half
   assign ring_byte = bank_byte;
   assign ring_err = bank_err;
+  assign ring_desc_err = bank_desc_err;
 
 endmodule

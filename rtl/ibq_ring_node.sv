@@ -46,6 +46,7 @@ module ibq_ring_node
   logic         inject_write;
   logic [15:0]  answer;
   logic [31:0]  out_data_next;
+  logic         forward_valid;
 
   logic [3:0]  slot_limit;
   logic        slot_limit_load;
@@ -160,9 +161,13 @@ module ibq_ring_node
   end
 
   // Forwarding, one ring cycle
+  // The valid is gated with ring_rst as well, because the register clears only at the edge that
+  // ends the first ring reset cycle.
   always_ff @(posedge ring_clk) begin
-    ring_out_valid <= ring_in_valid & ~ring_rst;
+    forward_valid <= ring_in_valid & ~ring_rst;
   end
+
+  assign ring_out_valid = forward_valid & ~ring_rst;
 
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid) begin

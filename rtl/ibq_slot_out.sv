@@ -25,6 +25,7 @@ module ibq_slot_out
   output logic                                   mchk_err
 );
 
+  logic [SLOTS-1:0] out_valid;
   logic             group_has_slot;
   logic             group_unexplained;
   logic [SLOTS-1:0] group_poison;
@@ -48,11 +49,11 @@ module ibq_slot_out
   always_ff @(posedge clk) begin
     if (load) begin
       if (rst) begin
-        slot_valid <= '0;
+        out_valid <= '0;
         slot_poison <= '0;
         out_error_only <= 1'b0;
       end else begin
-        slot_valid <= x2_valid;
+        out_valid <= x2_valid;
         slot_poison <= group_poison;
         out_error_only <= group_error_only;
       end
@@ -67,6 +68,11 @@ module ibq_slot_out
       slot_brtag <= x2_brtag;
     end
   end
+
+  // Valid at the pins
+  // The synchronous reset clears OUT at the edge that ends the first reset cycle, so the valids
+  // are gated with rst to keep a group from transferring in that cycle.
+  assign slot_valid = out_valid & {SLOTS{~rst}};
 
   // Machine-check pulse
   // Poison is set on valid slots only, so a poisoned group at OUT transfers when slot_ready is

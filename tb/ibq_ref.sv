@@ -147,6 +147,14 @@ package ibq_ref_pkg;
       return 0;
     endfunction
 
+    // A descriptor that failed its check in a chunk that holds one of the positions
+    function bit descriptor_error_in_range(int low, int high);
+      for (int chunk = low / 32; chunk <= high / 32; chunk++)
+        if (held_chunk(chunk) && descriptor_error[chunk])
+          return 1;
+      return 0;
+    endfunction
+
     // Errors that a step from head to next_head passes over, and descriptor
     // errors of the chunks it frees
     function bit passed_error(int head, int next_head);
@@ -262,9 +270,14 @@ package ibq_ref_pkg;
             slot.brvalid = 1;
             slot.brtag = chunks[end_position / 32].brtag;
           end
-          // A malformed slot has no poison of its own; the group error covers its bytes
+          // A slot is poisoned by the byte errors of bytes 0..len-1 and by the descriptor of
+          // each chunk that holds one of them. A malformed slot has no byte poison of its own,
+          // since the group error covers its bytes, and takes the descriptor of its end mark's chunk.
           if (slot.len > 0)
-            slot.poison_must = error_in_range(slot.start_position, slot.start_position + slot.len - 1);
+            slot.poison_must = error_in_range(slot.start_position, slot.start_position + slot.len - 1) ||
+                               descriptor_error_in_range(slot.start_position, slot.start_position + slot.len - 1);
+          else
+            slot.poison_must = descriptor_error_in_range(end_position, end_position);
           previous_end = end_position;
           group_start = 0;
           next_head = end_position + 1;
@@ -283,6 +296,7 @@ package ibq_ref_pkg;
           // Rule 3: no end mark in a decided window
           slot.len = 0;
           slot.start_position = head;
+          slot.poison_must = descriptor_error_in_range(head, head);
           for (int k = 0; k < 15; k++)
             slot.bytes[8 * k +: 8] = byte_at(head + k);
           slot.group_error = passed_error(head, 32 * (head_chunk + 1));

@@ -12,9 +12,10 @@ module ibq_ring_agent (
 
   // Reset synchronizer depth of the ring domain: a message is taken from the
   // third rising edge after ring_rst_n rises, and ring_out_valid is low from
-  // the fourth edge after it falls.
+  // the third edge after it falls, which samples the first ring cycle with the
+  // synchronized reset high.
   localparam int SYNC_EDGES = 2;
-  localparam int QUIET_EDGES = 4;
+  localparam int QUIET_EDGES = 3;
 
   localparam logic [3:0] REG_SLOT_LIMIT = 4'd0;
   localparam logic [3:0] REG_ERR_INJECT = 4'd1;

@@ -13,8 +13,11 @@ module ibq_tb;
   localparam int LATENCY_BOUND = 9;
   localparam int THROUGH_DELAY = 2;
 
-  // Core outputs are low from the fourth edge after rst_n falls (two
-  // synchronizer flops, then the registers) until the third edge after it rises.
+  // The third edge after rst_n falls samples the first cycle with the
+  // synchronized reset high (two synchronizer flops), in which slot_valid and
+  // chk_credit are low and mchk_err still reports the cycle before. Every core
+  // output is low from the fourth edge until the third edge after rst_n rises.
+  localparam int VALID_QUIET_AFTER_ASSERT = 3;
   localparam int QUIET_AFTER_ASSERT = 4;
   localparam int QUIET_AFTER_RELEASE = 3;
 
@@ -643,6 +646,12 @@ module ibq_tb;
       checks_on = 1;
     end
 
+    if (checks_on && rst_n === 1'b0 && reset_low_edges == VALID_QUIET_AFTER_ASSERT) begin
+      if (slot_valid !== '0)
+        fail($sformatf("slot_valid %b in the first cycle of the core reset", slot_valid));
+      if (chk_credit !== 1'b0)
+        fail("chk_credit high in the first cycle of the core reset");
+    end
     if (checks_on && core_quiet()) begin
       if (slot_valid !== '0)
         fail($sformatf("slot_valid %b in core reset", slot_valid));
@@ -1601,7 +1610,86 @@ module ibq_tb;
       check_err_count();
     end
     ready_mode = READY_HIGH;
+    run_descriptor_poison();
     run_attribution();
+  endtask
+
+  // A descriptor that fails its check poisons every slot built from its chunk. With SLOT_LIMIT 2
+  // each chunk of eight instructions leaves in four groups, and each of them reports.
+  task automatic run_descriptor_poison();
+    int pulses_before;
+    logic [31:0] start_mark;
+    logic [31:0] end_mark;
+
+    drain();
+    set_limit(2);
+
+    // first 16 stored as 0, so the marks on bytes 0 to 15 form four slots
+    start_mark = '0;
+    end_mark = '0;
+    for (int j = 0; j < 32; j += 4) begin
+      start_mark[j] = 1'b1;
+      end_mark[j + 3] = 1'b1;
+    end
+    pulses_before = mchk_pulses;
+    arm_injection(8, 4, 0);
+    stream.raw_chunk(start_mark, end_mark, 16, 31, 0, '0);
+    stream.pattern_stream(1, '{4});
+    queue_built();
+    drain();
+    wait_cycles(10);
+    $display("parity: descriptor first 16 to 0 under SLOT_LIMIT 2, %0d mchk_err pulses", mchk_pulses - pulses_before);
+    if (mchk_pulses - pulses_before != 4)
+      fail($sformatf("%0d mchk_err pulses for the four groups of a chunk with a descriptor error", mchk_pulses - pulses_before));
+    check_err_count();
+
+    // The same flip on a chunk whose last instruction runs into a chunk not yet sent: its seven
+    // slots report while the head waits
+    start_mark = '0;
+    end_mark = '0;
+    for (int j = 0; j < 28; j += 4) begin
+      start_mark[j] = 1'b1;
+      end_mark[j + 3] = 1'b1;
+    end
+    start_mark[28] = 1'b1;
+    pulses_before = mchk_pulses;
+    arm_injection(8, 4, 0);
+    stream.raw_chunk(start_mark, end_mark, 16, 31, 0, '0);
+    queue_built();
+    wait_slots(3000);
+    wait_cycles(10);
+    $display("parity: descriptor first 16 to 0 with the head waiting in the chunk, %0d mchk_err pulses", mchk_pulses - pulses_before);
+    if (mchk_pulses - pulses_before != 4)
+      fail($sformatf("%0d mchk_err pulses for the seven slots of a chunk with a descriptor error, before its last one",
+                     mchk_pulses - pulses_before));
+    start_mark = '0;
+    end_mark = '0;
+    end_mark[1] = 1'b1;
+    for (int j = 2; j < 32; j += 4) begin
+      start_mark[j] = 1'b1;
+      end_mark[j + 3] = 1'b1;
+    end
+    start_mark[30] = 1'b1;
+    end_mark[31] = 1'b1;
+    stream.raw_chunk(start_mark, end_mark, 0, 31, 0, '0);
+    queue_built();
+    drain();
+    check_err_count();
+
+    // A flipped branch tag bit: the branch slot is group slot 1 of the chunk's last group
+    pulses_before = mchk_pulses;
+    arm_injection(8, 10 + 2, 0);
+    stream.pattern_stream(1, '{4});
+    stream.chunks[stream.chunks.size() - 1].brvalid = 1'b1;
+    stream.chunks[stream.chunks.size() - 1].brtag = 8'h5a;
+    queue_built();
+    drain();
+    wait_cycles(10);
+    $display("parity: descriptor branch tag bit under SLOT_LIMIT 2, %0d mchk_err pulses", mchk_pulses - pulses_before);
+    if (mchk_pulses - pulses_before != 4)
+      fail($sformatf("%0d mchk_err pulses for the four groups of a chunk with a flipped branch tag", mchk_pulses - pulses_before));
+    check_err_count();
+    set_limit(8);
   endtask
 
   task automatic run_malformed();
@@ -1769,6 +1857,7 @@ module ibq_tb;
   task automatic run_ring_reset();
     logic [15:0] value;
     longint slots_before;
+    logic [31:0] passing [$];
     logic [31:0] ignored [$];
 
     // The error count survives a ring reset
@@ -1780,13 +1869,21 @@ module ibq_tb;
     wait_sent(100);
     expect_max_group(3, "before the ring reset");
 
-    // Ring reset in mid-traffic; a message sent during it is not forwarded
+    // Ring reset in mid-traffic, asserted during a burst of messages to the next node, so that
+    // the node takes one in the ring cycle before its first reset cycle; a message sent during the
+    // reset is not forwarded
     limit_allowed = 8;
     slots_before = slots_total;
     slots_during_ring_reset = 0;
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (5) @(negedge ring_clk);
+    for (int i = 0; i < 6; i++)
+      passing.push_back(ring.message(NODE_ID + 6'd1, 0, 0, REG_ERR_COUNT, 16'(i)));
+    fork
+      ring.burst(passing);
+      begin
+        repeat (2) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+      end
+    join
     ignored.push_back(ring.message(NODE_ID, 0, 1, REG_SLOT_LIMIT, 16'd1));
     ring.burst(ignored);
     repeat (4) @(negedge ring_clk);
