@@ -305,7 +305,8 @@ each other in order. For a valid slot:
 - ``slot_brvalid`` and ``slot_brtag`` carry the predicted-taken branch that ends at this slot's
   last byte, if any.
 - ``slot_poison`` is set when a parity error is attributed to the slot: one of its bytes 0 to
-  len-1 failed its parity check, or the group's other errors were attributed to slot 0 (below).
+  len-1 failed its parity check, the descriptor of a chunk that the slot comes from failed its
+  check, or the group's other errors were attributed to slot 0 (below).
 
 Every field of a slot that is not valid is unspecified. ``slot_valid``, ``chk_credit``,
 ``mchk_err`` and ``ring_out_valid`` are never unknown after their domain's reset.
@@ -316,6 +317,9 @@ shows that instruction at the south pins in cycle t+8 (bound 9).
 **Parity errors and mchk_err.** The errors found while the head passes a stretch of the queue are
 reported with the group formed from it.
 
+- A descriptor error poisons every slot that comes from its chunk. A slot comes from the chunk
+  that holds its end mark and, when its length is not 0, from the chunk of its first byte. A
+  malformed slot formed because the window holds no end mark comes from the head chunk.
 - An error on a valid byte that is not inside a slot's bytes 0 to len-1, or on the descriptor of a
   chunk that the head leaves, poisons slot 0 of its group when no slot of the group is poisoned
   already.
@@ -326,8 +330,9 @@ reported with the group formed from it.
   group, and it can be high in consecutive cycles for consecutive groups.
 - The core's error count (ERR_COUNT) counts the cycles in which ``mchk_err`` is high.
 
-An error on an invalid byte is not reported. A malformed slot is poisoned only through slot 0's
-rule, never by its own bytes.
+An error on an invalid byte is reported only when the byte lies within a slot's bytes 0 to
+len-1. A malformed slot is never poisoned by its own bytes. It is poisoned by a descriptor error
+of the chunk that it comes from, or through slot 0's rule.
 
 
 Through bus
@@ -422,17 +427,21 @@ Bits of a register that no field names read as 0.
 
 **SLOT_LIMIT** reaches the core through the handshake and applies from the first step after the
 core takes it. After a core reset the core uses 1 until the first round brings the ring's value.
+The first round after a core reset may carry the value before a write made less than one round
+time earlier. The written value is in force within two round times of the write, or of cycle 0
+of the core reset, whichever is later.
 
 **ERR_INJECT.** Writing arm 1 with a macro number and a bit number requests one injection. The
 core takes the request at the next handshake round, and the ring clears the arm bit. When that
 round ends the core passes the request to its injector, and the first chunk written after that
 stores the chosen bit inverted, after parity generation, in the macro of the bank that the chunk
 goes to. A bit of a byte lane (macros 0 to 7, bits 0 to 43) gives an error flag on that byte,
-which is reported when the byte is valid. A descriptor bit (macro 8, bits 0 to 19) gives a
-descriptor error, which is reported when the head leaves that chunk. Bits 44 and 45 of a byte
-macro and bits 20 to 45 of the descriptor macro are never read, so their flip is not detected. A
-macro number above 8 or a bit number above 45 flips nothing. A request that the core has not yet
-applied is replaced by a later one, and is cleared by a core reset.
+which is reported as section Slot group states. A descriptor bit (macro 8, bits 0 to 19) gives a
+descriptor error, which poisons every slot that comes from that chunk and is reported as section
+Slot group states. Bits 44 and 45 of a byte macro and bits 20 to 45 of the descriptor macro are
+never read, so their flip is not detected. A macro number above 8 or a bit number above 45 flips
+nothing. A request that the core has not yet applied is replaced by a later one. Section Where
+requests meet gives what a core reset does to it.
 
 **ERR_COUNT** is refreshed once per handshake round. The value read is at most two round times
 old (the ibq specification, section Configuration ring, gives the bounds). After a ring reset it
@@ -456,8 +465,11 @@ Resets at the ports
    * - ``chk_credit``
      - low
      - as usual
-   * - ``slot_valid``, ``mchk_err``
+   * - ``slot_valid``
      - low
+     - as usual
+   * - ``mchk_err``
+     - low, except in the first cycle (below)
      - as usual
    * - ``slot_ready``
      - ignored
@@ -471,6 +483,10 @@ Resets at the ports
    * - ``ring_out_valid``
      - as usual
      - low
+
+``slot_valid``, ``chk_credit`` and ``ring_out_valid`` are low from the first cycle in which
+their domain's synchronized reset is high. In that first cycle of a core reset ``mchk_err``
+still reports a poisoned transfer or an error-only group of the cycle before.
 
 A reset pin must stay low for at least three cycles of its clock with the clock running, and at
 power-up both pins are held low together for at least three ring cycles. The first cycle in
@@ -502,8 +518,11 @@ Where requests meet
    * - A chunk arriving during a stall
      - It is taken and written. Credits keep flowing during the stall.
    * - Two or more errors in one group (bytes, descriptors or both)
-     - One group: the slots whose bytes hold errors are poisoned, one ``mchk_err`` pulse, and
-       ERR_COUNT rises by one.
+     - One group: the slots that the errors are attributed to are poisoned, one ``mchk_err``
+       pulse, and ERR_COUNT rises by one.
+   * - A descriptor error in a chunk whose slots leave in several groups
+     - In each of those groups the slots from that chunk are poisoned, and each group gives one
+       ``mchk_err`` pulse. ERR_COUNT rises by one per pulse.
    * - Errors in consecutive groups
      - One pulse per group, in consecutive cycles when the groups are transferred in
        consecutive cycles. ERR_COUNT rises by one per pulse.
@@ -513,10 +532,12 @@ Where requests meet
      - ``mchk_err`` waits for the transfer and pulses in the cycle after it.
    * - A stall and a core reset together
      - The reset wins. Every register takes its reset value at the first edge with the
-       synchronized reset high, whatever ``slot_ready`` is. ``slot_valid`` is low from the next
-       cycle, and the stalled group is dropped with no transfer and no ``mchk_err``.
-   * - A poisoned transfer in the cycle whose closing edge sees the synchronized core reset high
-     - ``mchk_err`` stays low and the count is cleared with the reset.
+       synchronized reset high, whatever ``slot_ready`` is. ``slot_valid`` is low from the first
+       cycle with the synchronized reset high, and the stalled group is dropped with no transfer
+       and no ``mchk_err``.
+   * - A poisoned transfer in the last cycle before the synchronized core reset goes high
+     - ``mchk_err`` pulses in the first cycle with the synchronized reset high, and the count is
+       cleared with the reset. No group transfers while the synchronized reset is high.
    * - A ring write while a handshake round is in flight
      - The register takes the write at once, and a read answers with the new value. The round in
        flight carries the old value; the core takes the new one at the next round, within two
@@ -533,10 +554,12 @@ Where requests meet
    * - A core reset while the core holds an injection request
      - A request that the core has taken but not passed to its injector is taken again at the
        next round if the ring still shows it armed. If the ring has already cleared arm, the
-       request is lost: ERR_INJECT reads disarmed and no bit is flipped. (When the core's reset
-       has already ended while the core still sees ``req`` high, the core takes the request again
-       and applies it once.) A request already in the injector is cleared. No request is applied
-       twice.
+       request is lost: ERR_INJECT reads disarmed and no bit is flipped. The ring side sees
+       ``ack`` fall only through its two-flop synchronizer, so it can still clear arm less than
+       three ring cycles after the first core edge with the synchronized core reset high. When it
+       clears arm in that window, the request is applied once if the core's reset has ended while
+       the core still sees ``req`` high, and lost otherwise. A request already in the injector is
+       cleared. No request is applied twice.
    * - A core reset during a handshake round
      - The core lowers ``ack`` and uses SLOT_LIMIT 1. The round completes or restarts, and the
        core takes the ring's values within one round time after its reset ends. An ``ack`` that

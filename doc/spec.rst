@@ -78,8 +78,9 @@ and a register loaded at Ek holds its new value in cycle k.
    * - SC
      - E5
      - The head loop's result is registered: each slot's ring offset, length, branch flag and
-       tag, the pass mask, the descriptor error of freed chunks and the free count. The byte
-       half loads data and a per-byte error flag from the bank's second read of the chunk.
+       tag and the bank of its end mark, the pass mask, the descriptor error of freed chunks and
+       the free count. The byte half loads data, a per-byte error flag and the descriptor error
+       flag from the bank's second read of the chunk.
      - centre (loop), byte slices (byte halves)
    * - X1
      - E6
@@ -580,15 +581,19 @@ Parity is even over each stored field and is generated in WR.
 
 The checks run as the halves load. The byte half computes one error flag per byte, the XOR of
 its 11 lane bits, from the bank's second read or from the hold register. The descriptor error
-flag is computed from the bank's read data and loads with the mark half. Marks feed the loop
+flag is computed from the bank's read data and loads with the mark half, and again with the byte
+half from the same read, so that X1 finds it beside the bytes of the step. Marks feed the loop
 before any check, so a flipped mark can change instruction boundaries; its byte's error flag
 reports it. The group error below is formed at the X1 edge from the SC pass mask and the byte
 halves' flags, which by then belong to the chunks of the step.
 
 Errors are attributed per step.
 
-- A slot is poisoned by an error flag on one of its bytes 0 to len-1. A malformed slot
-  (length 0) has no poison of its own.
+- A slot is poisoned by an error flag on one of its bytes 0 to len-1, and by a descriptor error
+  of a chunk that it comes from. A slot comes from the chunk that holds its end mark and, when
+  its length is not 0, from the chunk of its first byte. The malformed slot of rule 3 has no end
+  mark and comes from the head chunk. A malformed slot (length 0) has no byte poison of its
+  own.
 - The group error of a step is an error flag on any valid byte that the step passes over (ring
   positions from the old head up to, not including, the new head: the pass mask) or a descriptor
   error of a chunk that the step frees.
@@ -600,10 +605,15 @@ Errors are attributed per step.
   cycle (design review, finding R11).
 - ERR_COUNT, 16 bits in the core domain, counts ``mchk_err`` pulses and saturates at 65535.
 
-Every valid byte is passed over by exactly one step, and every chunk is freed by exactly one
-step, so each error on a valid byte or a descriptor is reported by exactly one group. An error
-on an invalid byte is not reported, because that byte carries no instruction. A flip of an
-unused bit (45:44 of a byte macro, 45:20 of the descriptor macro) is not detected.
+Every valid byte is passed over by exactly one step, so each error on a valid byte is reported
+by exactly one group. A descriptor error poisons the slots from its chunk in every group that
+holds one, and it is reported once more, through slot 0 or an error-only group, only when the
+step that frees the chunk forms a group with no poisoned slot. It therefore gives one
+``mchk_err`` pulse for each group that holds a slot from its chunk, and ERR_COUNT counts each
+pulse. For example, a chunk of eight 4-byte instructions under SLOT_LIMIT 2 leaves in four
+groups, and a descriptor error in it gives four pulses. An error on an invalid byte is reported
+only when the byte lies within a slot's bytes 0 to len-1. A flip of an unused bit (45:44 of a
+byte macro, 45:20 of the descriptor macro) is not detected.
 
 A malformed slot's 15 bytes can reach past its end mark, into the other half, which may hold a
 chunk that the head left long ago or nothing since reset. Its own poison would then depend on
@@ -669,27 +679,27 @@ ring periods (10 ns) exceeding five core periods (6.25 ns).
 
 **Injection across resets.** The core captures an armed request in step 2 and passes it to the
 write side only in step 4, after the ring side has cleared arm, so a reset of either side never
-causes a second injection (finding N2). A core reset before the ring side clears arm leaves the
-request armed, and the core takes it again at the next round. A core reset that falls after the
-ring side has cleared arm and before the core has seen ``req`` low loses the injection:
-ERR_INJECT then reads disarmed and no bit is flipped. The one exception is a core reset that has
-already ended while the core still sees ``req`` high; the core then captures the request again
-and applies it once. A ring reset clears an armed request that the core has not taken, and an
-injection that the core has taken is still applied.
+causes a second injection (finding N2). The interface specification, section Where requests
+meet, gives when the core takes a request again after a core reset and when the request is lost,
+with the window of ring cycles in which either can happen. A ring reset clears an armed request
+that the core has not taken, and an injection that the core has taken is still applied.
 
-The crossing's times depend on the phase between the two clocks. The specification bounds them
-in terms of T_round, the round time, bounded at 62.5 ns. The handshake as built is faster. With
-T the ring period and t the core period, each phase change costs the receiving side at most one
-period to its first edge and one more through its synchronizer. The core then captures and
-raises ``ack`` (4t in all) or, when ``req`` falls, lowers ``ack`` at once (3t). The ring side
-takes two samples of ``ack`` before lowering ``req`` (4T), and after ``ack`` falls it loads the
-presented registers and then raises ``req`` (4T). A round therefore takes at most 8T + 7t =
-48.75 ns. The periphery unit bench (``tests/unit/periphery_tb.sv``) checks the RTL bounds of the
-round time, of the count's age and of the two reset cases. Its figures below are for a ring clock
-of 5.0 ns at several phases against the core clock (periods of 4.993, 5.000 and 5.007 ns, phases
-of 1, 250, 333, 625 and 1,100 ps), and in parentheses for one run with 1 ns of ring-period
-jitter. The top-level bench holds the design to
-the bounds of the specification.
+The crossing's times depend on the phase between the two clocks and on their periods. With T the
+ring period and t the core period, the specification bounds them in terms of T_round, the round
+time, bounded at 10T + 10t: five ring cycles for each of the two phases in which the ring side
+responds and five core cycles for each of the two in which the core side responds. The bound is
+62.5 ns at T = 5.0 ns and t = 1.25 ns. The handshake as built is faster. Each phase change costs
+the receiving side at most one period to its first edge and one more through its synchronizer.
+The core then captures and raises ``ack`` (4t in all) or, when ``req`` falls, lowers ``ack`` at
+once (3t). The ring side takes two samples of ``ack`` before lowering ``req`` (4T), and after
+``ack`` falls it loads the presented registers and then raises ``req`` (4T). A round therefore
+takes at most 8T + 7t, which is 48.75 ns at T = 5.0 ns and 328.75 ns at T = 40 ns. Figures in ns
+and in core cycles in the table below are for T = 5.0 ns and t = 1.25 ns. The periphery unit
+bench (``tests/unit/periphery_tb.sv``) checks the RTL bounds of the round time, of the count's
+age and of the two reset cases. Its figures below are for a ring clock of 5.0 ns at several
+phases against the core clock (periods of 4.993, 5.000 and 5.007 ns, phases of 1, 250, 333, 625
+and 1,100 ps), and in parentheses for one run with 1 ns of ring-period jitter. The top-level
+bench holds the design to the bounds of the specification.
 
 .. list-table:: Crossing times
    :header-rows: 1
@@ -700,7 +710,7 @@ the bounds of the specification.
      - RTL
      - Measured
    * - Round time T_round, from one load of the presented registers to the next
-     - 62.5 ns
+     - 10T + 10t = 62.5 ns
      - 8T + 7t = 48.75 ns
      - 40.0 ns, and up to 45.0 ns where the two clocks' edges coincide (35.4 to 48.9 ns);
        periphery unit bench
@@ -717,7 +727,8 @@ the bounds of the specification.
      - 56.7 to 66.3 ns (70.9 ns); periphery unit bench. Every top-level bench run reads
        ERR_COUNT two bound rounds after its last pulse and compares it with the pulses seen.
    * - ERR_INJECT write to the arm bit reading 0
-     - 2 T_round
+     - 2 T_round from the write, or from cycle 0 of a core reset that falls before the clear,
+       whichever is later
      - T_round + 5T + 4t = 78.75 ns
      - bench runs parity, core_reset and ring_reset poll the arm bit against the bound
    * - Core reset: configured SLOT_LIMIT in force
@@ -777,14 +788,18 @@ the error count is cleared, the core's SLOT_LIMIT copy is 1, and ``ack`` is low.
 touch the ring registers, the ERR_COUNT shadow (which shows the old count until the next round
 brings the cleared one) or the through bus. The macro contents and the byte halves' data are
 kept but unused. While ``rst`` is high, ``chk_valid`` and ``slot_ready`` are ignored and
-``chk_credit``, ``slot_valid`` and ``mchk_err`` are low. Predecode is reset with the core and
-holds no credit afterwards. Its reset may be released up to ``CREDIT_DELAY`` cycles after the
-block's (interface specification, section Chunk link).
+``chk_credit`` and ``slot_valid`` are low. Their registers clear at the edge that ends the first
+cycle with ``rst`` high, so both outputs are gated with ``rst`` as well. ``mchk_err`` is low
+from the second cycle with ``rst`` high. In the first it still reports a poisoned transfer or an
+error-only group of the cycle before. Predecode is reset with the core and holds no credit
+afterwards. Its reset may be released up to ``CREDIT_DELAY`` cycles after the block's (interface
+specification, section Chunk link).
 
 **Ring reset alone.** SLOT_LIMIT returns to 8, ERR_INJECT to 0 and the ERR_COUNT shadow to 0,
 ``req`` goes low and the ring side's handshake returns to waiting for ``ack`` low. The presented
 registers keep their value. While ``ring_rst`` is high, ``ring_in_valid`` is ignored and
-``ring_out_valid`` is low. The queue keeps running with its SLOT_LIMIT copy until a round brings
+``ring_out_valid`` is low. The forwarding register clears at the edge that ends the first ring
+cycle with ``ring_rst`` high, so ``ring_out_valid`` is gated with ``ring_rst`` as well. The queue keeps running with its SLOT_LIMIT copy until a round brings
 it 8. An injection that the core has already taken is still applied; an armed request that it
 has not taken is cleared with ERR_INJECT.
 
