@@ -10,6 +10,9 @@ module compact_tb;
     logic [SLOTS-1:0][SLOT_BYTES-1:0][7:0] bytes;
     logic [SLOTS-1:0][LEN_BITS-1:0]        len;
     logic [SLOTS-1:0]                      poison;
+    logic [SLOTS-1:0]                      byte_poison;
+    logic [SLOTS-1:0]                      end_desc_err;
+    logic [SLOTS-1:0]                      first_desc_err;
     logic [SLOTS-1:0]                      brvalid;
     logic [SLOTS-1:0][BRTAG_BITS-1:0]      brtag;
     logic                                  error_only;
@@ -22,10 +25,12 @@ module compact_tb;
   logic                                  slot_ready;
   logic [RING_BYTES-1:0][7:0]            ring_byte;
   logic [RING_BYTES-1:0]                 ring_err;
+  logic [BANKS-1:0]                      ring_desc_err;
   logic                                  sc_valid;
   logic [SLOTS-1:0]                      sc_slot_valid;
   logic [SLOTS-1:0][OFFSET_BITS-1:0]     sc_slot_off;
   logic [SLOTS-1:0][LEN_BITS-1:0]        sc_slot_len;
+  logic [SLOTS-1:0]                      sc_slot_end_odd;
   logic [SLOTS-1:0]                      sc_slot_brvalid;
   logic [SLOTS-1:0][BRTAG_BITS-1:0]      sc_slot_brtag;
   logic [RING_BYTES-1:0]                 sc_pass_mask;
@@ -45,10 +50,12 @@ module compact_tb;
     .slot_ready      (slot_ready),
     .ring_byte       (ring_byte),
     .ring_err        (ring_err),
+    .ring_desc_err   (ring_desc_err),
     .sc_valid        (sc_valid),
     .sc_slot_valid   (sc_slot_valid),
     .sc_slot_off     (sc_slot_off),
     .sc_slot_len     (sc_slot_len),
+    .sc_slot_end_odd (sc_slot_end_odd),
     .sc_slot_brvalid (sc_slot_brvalid),
     .sc_slot_brtag   (sc_slot_brtag),
     .sc_pass_mask    (sc_pass_mask),
@@ -98,6 +105,12 @@ module compact_tb;
   int     count_groups;
   int     count_slots;
   int     count_byte_poison;
+  int     count_desc_end;
+  int     count_desc_first;
+  int     count_desc_malformed;
+  int     count_desc_first_unused;
+  int     count_rule_skipped_desc;
+  int     count_reset_with_group;
   int     count_rule_slot0;
   int     count_rule_skipped;
   int     count_error_only;
@@ -137,8 +150,17 @@ module compact_tb;
           position = (int'(sc_slot_off[k]) + j) % RING_BYTES;
           group.bytes[k][j] = ring_byte[position];
           if (j < int'(sc_slot_len[k]) && ring_err[position]) begin
-            group.poison[k] = 1'b1;
+            group.byte_poison[k] = 1'b1;
           end
+        end
+        // Descriptor errors of the end mark's chunk and of the first byte's chunk
+        // The first byte's chunk counts only for a slot with a length. A malformed slot's
+        // offset can lie outside its chunk.
+        group.end_desc_err[k] = ring_desc_err[sc_slot_end_odd[k]];
+        group.first_desc_err[k] = ring_desc_err[sc_slot_off[k][OFFSET_BITS-1]];
+        group.poison[k] = group.byte_poison[k] | group.end_desc_err[k];
+        if (sc_slot_len[k] != '0 && group.first_desc_err[k]) begin
+          group.poison[k] = 1'b1;
         end
       end
     end
@@ -201,6 +223,7 @@ module compact_tb;
       end else begin
         sc_slot_len[k] = LEN_BITS'($urandom_range(1, 15));
       end
+      sc_slot_end_odd[k] = 1'($urandom_range(0, 1));
       sc_slot_brvalid[k] = ($urandom_range(0, 3) == 0);
       sc_slot_brtag[k] = BRTAG_BITS'($urandom_range(0, 255));
     end
@@ -225,6 +248,14 @@ module compact_tb;
       end
     end
     sc_desc_err = ($urandom_range(0, 39) == 0);
+
+    // Descriptor errors of the two byte halves
+    case ($urandom_range(0, 15))
+      0: ring_desc_err = 2'b01;
+      1: ring_desc_err = 2'b10;
+      2: ring_desc_err = 2'b11;
+      default: ring_desc_err = 2'b00;
+    endcase
   endtask
 
   // Model step at a clock edge
@@ -252,8 +283,21 @@ module compact_tb;
       for (int k = 0; k < SLOTS; k++) begin
         if (model_out.valid[k]) begin
           count_slots++;
-          if (model_out.poison[k] && !(k == 0 && model_out.rule_applied)) begin
+          if (model_out.byte_poison[k]) begin
             count_byte_poison++;
+          end
+          if (!model_out.byte_poison[k] && model_out.end_desc_err[k] && !model_out.first_desc_err[k]) begin
+            count_desc_end++;
+          end
+          if (!model_out.byte_poison[k] && !model_out.end_desc_err[k] && model_out.first_desc_err[k]) begin
+            if (model_out.len[k] != 0) begin
+              count_desc_first++;
+            end else begin
+              count_desc_first_unused++;
+            end
+          end
+          if (model_out.len[k] == 0 && model_out.end_desc_err[k]) begin
+            count_desc_malformed++;
           end
           if (model_out.len[k] == 0) begin
             count_malformed++;
@@ -265,6 +309,9 @@ module compact_tb;
       end
       if (model_out.group_err && !model_out.rule_applied) begin
         count_rule_skipped++;
+        if (model_out.byte_poison == '0) begin
+          count_rule_skipped_desc++;
+        end
       end
     end
     if (model_out.error_only) begin
@@ -351,6 +398,18 @@ module compact_tb;
     held_brtag = slot_brtag;
   endtask
 
+  // slot_valid is low in every cycle with rst high
+  // OUT clears only at the edge that ends the first reset cycle, so the RTL gates the valids
+  // with rst. In that first cycle the model still holds the group.
+  task automatic check_reset_valid();
+    if (rst && model_out.valid != '0) begin
+      count_reset_with_group++;
+    end
+    if (rst && slot_valid !== '0) begin
+      report_error($sformatf("slot_valid %b while rst is high", slot_valid));
+    end
+  endtask
+
   task automatic check_stall();
     if (stall !== ((slot_valid != '0) && !slot_ready)) begin
       report_error($sformatf("stall %b with slot_valid %b slot_ready %b", stall, slot_valid, slot_ready));
@@ -402,6 +461,12 @@ module compact_tb;
     count_groups = 0;
     count_slots = 0;
     count_byte_poison = 0;
+    count_desc_end = 0;
+    count_desc_first = 0;
+    count_desc_malformed = 0;
+    count_desc_first_unused = 0;
+    count_rule_skipped_desc = 0;
+    count_reset_with_group = 0;
     count_rule_slot0 = 0;
     count_rule_skipped = 0;
     count_error_only = 0;
@@ -432,6 +497,7 @@ module compact_tb;
       drive_inputs();
       #1;
       if (checking) begin
+        check_reset_valid();
         check_stall();
       end
     end
@@ -439,6 +505,11 @@ module compact_tb;
     require_count("groups", count_groups, 1000);
     require_count("slots", count_slots, 4000);
     require_count("byte_poison", count_byte_poison, 100);
+    require_count("desc_end", count_desc_end, 100);
+    require_count("desc_first", count_desc_first, 100);
+    require_count("desc_malformed", count_desc_malformed, 10);
+    require_count("desc_first_unused", count_desc_first_unused, 10);
+    require_count("rule_skipped_desc", count_rule_skipped_desc, 10);
     require_count("malformed", count_malformed, 10);
     require_count("rule_slot0", count_rule_slot0, 100);
     require_count("rule_skipped", count_rule_skipped, 20);
@@ -447,6 +518,7 @@ module compact_tb;
     require_count("stall_cycles", count_stall_cycles, 1000);
     require_count("long_stalls", count_long_stalls, 20);
     require_count("reset_in_stall", count_reset_in_stall, 5);
+    require_count("reset_with_group", count_reset_with_group, 20);
     require_count("mchk", count_mchk, 100);
     require_count("held_checks", count_held_checks, 1000);
 

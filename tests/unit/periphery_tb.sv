@@ -593,6 +593,43 @@ module periphery_tb;
     end
   end
 
+  // Valid outputs in reset cycles, active in every cycle
+  // The output registers clear only at the edge that ends the first reset cycle, so chk_credit
+  // is gated with rst and ring_out_valid with ring_rst. A first reset cycle after a grant or a
+  // message is the case that the gate covers.
+  int  credit_reset_cycles = 0;
+  int  credit_reset_after_grant = 0;
+  bit  credit_rst_before = 1'b0;
+  bit  credit_grant_before = 1'b0;
+  int  ring_reset_cycles = 0;
+  int  ring_reset_after_message = 0;
+  bit  ring_rst_before = 1'b0;
+  bit  ring_in_valid_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      check(chk_credit == 1'b0, $sformatf("chk_credit high in a reset cycle, core cycle %0d", core_cycle()));
+      credit_reset_cycles++;
+      if (!credit_rst_before && credit_grant_before) begin
+        credit_reset_after_grant++;
+      end
+    end
+    credit_rst_before = rst;
+    credit_grant_before = u_credit.grant;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_rst) begin
+      check(ring_out_valid == 1'b0, $sformatf("ring_out_valid high in a ring reset cycle, ring cycle %0d", ring_cycle()));
+      ring_reset_cycles++;
+      if (!ring_rst_before && ring_in_valid_before) begin
+        ring_reset_after_message++;
+      end
+    end
+    ring_rst_before = ring_rst;
+    ring_in_valid_before = ring_in_valid;
+  end
+
   task automatic run_credit_test();
     int total;
     $display("test credits");
@@ -1044,6 +1081,10 @@ module periphery_tb;
     check(credit_first_cycle == 1 + CREDIT_DELAY, "first credit cycle");
     check(bru_checked > 1000, "through bus checker did not run");
     check(rounds > 20, "too few handshake rounds measured");
+    $display("  reset cycles: core %0d, %0d of them first after a grant; ring %0d, %0d of them first after a message",
+             credit_reset_cycles, credit_reset_after_grant, ring_reset_cycles, ring_reset_after_message);
+    check(credit_reset_after_grant > 0, "no core reset started after a grant");
+    check(ring_reset_after_message > 0, "no ring reset started after a message");
     if (errors == 0) begin
       $display("periphery_tb: PASS");
       $finish;

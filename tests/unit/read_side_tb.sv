@@ -31,10 +31,12 @@ module read_side_tb;
   logic [BANKS-1:0][MACROS-1:0][WORD_BITS-1:0]   rd_data;
   logic [RING_BYTES-1:0][7:0]                    ring_byte;
   logic [RING_BYTES-1:0]                         ring_err;
+  logic [BANKS-1:0]                              ring_desc_err;
   logic                                          sc_valid;
   logic [SLOTS-1:0]                              sc_slot_valid;
   logic [SLOTS-1:0][5:0]                         sc_slot_off;
   logic [SLOTS-1:0][LEN_BITS-1:0]                sc_slot_len;
+  logic [SLOTS-1:0]                              sc_slot_end_odd;
   logic [SLOTS-1:0]                              sc_slot_brvalid;
   logic [SLOTS-1:0][BRTAG_BITS-1:0]              sc_slot_brtag;
   logic [RING_BYTES-1:0]                         sc_pass_mask;
@@ -54,10 +56,12 @@ module read_side_tb;
     .rd_data         (rd_data),
     .ring_byte       (ring_byte),
     .ring_err        (ring_err),
+    .ring_desc_err   (ring_desc_err),
     .sc_valid        (sc_valid),
     .sc_slot_valid   (sc_slot_valid),
     .sc_slot_off     (sc_slot_off),
     .sc_slot_len     (sc_slot_len),
+    .sc_slot_end_odd (sc_slot_end_odd),
     .sc_slot_brvalid (sc_slot_brvalid),
     .sc_slot_brtag   (sc_slot_brtag),
     .sc_pass_mask    (sc_pass_mask),
@@ -135,6 +139,8 @@ module read_side_tb;
   int     branch_slots;
   int     error_bytes_passed;
   int     desc_errors_freed;
+  int     desc_error_checks;
+  int     next_chunk_ends;
   int     hold_loads;
   int     stalled_edges;
   int     first_write_cycle;
@@ -142,6 +148,8 @@ module read_side_tb;
 
   logic [RING_BYTES-1:0][7:0]              held_ring_byte;
   logic [RING_BYTES-1:0]                   held_ring_err;
+  logic [BANKS-1:0]                        held_ring_desc_err;
+  logic [SLOTS-1:0]                        held_slot_end_odd;
   logic [SLOTS-1:0]                        held_slot_valid;
   logic [SLOTS-1:0][5:0]                   held_slot_off;
   logic [SLOTS-1:0][LEN_BITS-1:0]          held_slot_len;
@@ -352,6 +360,20 @@ module read_side_tb;
         fail($sformatf("ring byte %0d is %h/%0d, chunk %0d byte %0d is %h/%0d", ring, ring_byte[ring], ring_err[ring],
                        (position + i) / CHUNK_BYTES, j, chunk.data[j], chunk.byte_err[j]));
       end
+      // Descriptor check result of the byte half, at the first byte of each chunk in the range
+      if (i == 0 || j == 0) begin
+        check_desc_err(ring / CHUNK_BYTES, (position + i) / CHUNK_BYTES);
+      end
+    end
+  endfunction
+
+  function automatic void check_desc_err(int bank, int chunk_index);
+    if (ring_desc_err[bank] !== chunks[chunk_index].desc_err) begin
+      fail($sformatf("ring descriptor error %0d of bank %0d, chunk %0d has %0d", ring_desc_err[bank], bank, chunk_index,
+                     chunks[chunk_index].desc_err));
+    end
+    if (chunks[chunk_index].desc_err) begin
+      desc_error_checks++;
     end
   endfunction
 
@@ -461,6 +483,10 @@ module read_side_tb;
         fail($sformatf("forced slot off %0d len %0d br %0d/%h, expected off %0d len 0", sc_slot_off[0], sc_slot_len[0],
                        sc_slot_brvalid[0], sc_slot_brtag[0], head % RING_BYTES));
       end
+      // A slot without an end mark takes the head chunk's bank
+      if (sc_slot_end_odd[0] !== 1'(model_chunk % BANKS)) begin
+        fail($sformatf("forced slot end bank %0d, expected %0d", sc_slot_end_odd[0], model_chunk % BANKS));
+      end
       check_passed(head, CHUNK_BYTES * (model_chunk + 1), 1);
       slots++;
       malformed_slots++;
@@ -514,6 +540,13 @@ module read_side_tb;
                        sc_slot_off[k], sc_slot_len[k], sc_slot_brvalid[k], sc_slot_brtag[k], position % RING_BYTES, length,
                        brvalid, brvalid ? chunks[ends[k] / CHUNK_BYTES].brtag : 8'h00, ends[k], head));
       end
+      if (sc_slot_end_odd[k] !== 1'((ends[k] / CHUNK_BYTES) % BANKS)) begin
+        fail($sformatf("slot %0d end bank %0d, expected %0d (end %0d, head %0d)", k, sc_slot_end_odd[k],
+                       (ends[k] / CHUNK_BYTES) % BANKS, ends[k], head));
+      end
+      if (ends[k] / CHUNK_BYTES != model_chunk) begin
+        next_chunk_ends++;
+      end
       check_bytes(position, length);
       previous_end = ends[k];
       slots++;
@@ -538,6 +571,12 @@ module read_side_tb;
     if (ring_byte !== held_ring_byte || ring_err !== held_ring_err) begin
       fail("window ring changed at a stalled edge");
     end
+    if (ring_desc_err !== held_ring_desc_err) begin
+      fail("ring descriptor errors changed at a stalled edge");
+    end
+    if (sc_slot_end_odd !== held_slot_end_odd) begin
+      fail("slot end banks changed at a stalled edge");
+    end
     if (sc_valid !== held_valid || sc_slot_valid !== held_slot_valid || sc_slot_off !== held_slot_off || sc_slot_len !== held_slot_len
         || sc_slot_brvalid !== held_slot_brvalid || sc_slot_brtag !== held_slot_brtag || sc_pass_mask !== held_pass_mask
         || sc_desc_err !== held_desc_err) begin
@@ -551,6 +590,8 @@ module read_side_tb;
   task automatic keep_outputs();
     held_ring_byte = ring_byte;
     held_ring_err = ring_err;
+    held_ring_desc_err = ring_desc_err;
+    held_slot_end_odd = sc_slot_end_odd;
     held_valid = sc_valid;
     held_slot_valid = sc_slot_valid;
     held_slot_off = sc_slot_off;
@@ -604,6 +645,8 @@ module read_side_tb;
     branch_slots = 0;
     error_bytes_passed = 0;
     desc_errors_freed = 0;
+    desc_error_checks = 0;
+    next_chunk_ends = 0;
     hold_loads = 0;
     stalled_edges = 0;
     first_write_cycle = -1;
@@ -705,6 +748,8 @@ module read_side_tb;
              rule_count[3], short_steps);
     $display("read_side_tb: two-chunk steps %0d, malformed slots %0d, branch slots %0d, error bytes passed %0d, descriptor errors freed %0d",
              two_seam_steps, malformed_slots, branch_slots, error_bytes_passed, desc_errors_freed);
+    $display("read_side_tb: ring checks of a chunk with a descriptor error %0d, slots with the end mark in the next chunk %0d",
+             desc_error_checks, next_chunk_ends);
     $display("read_side_tb: stalled edges %0d, byte half loads from the hold register %0d, first write to first step %0d edges",
              stalled_edges, hold_loads, latency);
     if (workload == "stream" && latency != 3) begin
