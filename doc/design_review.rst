@@ -111,9 +111,11 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - high
      - Errors on every valid byte that the head passes over and on the descriptor of every freed
        chunk count for the group. One that lies in no delivered slot poisons slot 0, or makes
-       an error-only group. ERR_INJECT reaches data, mark and descriptor bits.
+       an error-only group. A descriptor error also poisons every slot from its chunk.
+       ERR_INJECT reaches data, mark and descriptor bits.
      - bench run parity: data, mark, parity-bit and descriptor flips, each detected and
-       counted, and flips of unused bits not reported
+       counted, and flips of unused bits not reported; descriptor flips under SLOT_LIMIT 2 with
+       every slot from the chunk poisoned and one pulse per group
      - bench passes on the RTL; fails without the slot-0 fallback
    * - R6
      - The head stops on masked bytes after a taken branch
