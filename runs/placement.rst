@@ -530,3 +530,55 @@ of some 60 x 40 um at 60% density. The window band under the macro block is 9 um
 north band 14 um, and the write side shares the north band, so the floorplan has no compact
 place for the loop at the centre of the width. That is the next floorplan question, ahead of
 any further RTL change to the read side.
+
+
+Placement of the descriptor-poison RTL, commit 78a9d89
+=======================================================
+
+Commit 78a9d89 mends two defects at the ports, and its head loop registers one more bit per
+slot at SC: the bank of the chunk that holds the slot's end mark, for the descriptor poison at
+X1. It was written as an OR over the upper half of each slot's end vector, which adds a load to
+each of the 256 bits of the vectors that also feed the slots' lengths, branch flags and
+offsets. A variant in a scratch worktree takes the same bit from the count of end marks at
+position 32 instead (slot k ends in the next chunk when the head chunk holds fewer than k + 1
+of the window's end marks, and slot 0 needs an end mark at all), which loads 8 signals with one
+gate each. Both pass the bench (16 items).
+
+.. list-table:: Synthesis and placement, calibrated estimate, ideal clocks (``make synth``,
+   ``make place``, 14 threads; the variant in a scratch worktree)
+   :header-rows: 1
+
+   * - Netlist
+     - Head loop mapped by ABC
+     - Loop registers, x at 10% to 90% (um)
+     - Loop's own paths (ps)
+     - SC stage (ps)
+     - TNS (ns)
+   * - 4a032ec (synthesis only)
+     - 14,791 gates, 634.0 ps
+     - not placed
+     -
+     -
+     -
+   * - 78a9d89, end bank from the end vectors
+     - 14,558 gates, 671.8 ps
+     - 130.2 to 195.6
+     - -83.5
+     - -151.3
+     - -15.44
+   * - variant, end bank from the count at position 32
+     - 14,836 gates, 639.3 ps
+     - 45.4 to 175.0
+     - -43.0
+     - -71.8
+     - -4.99
+
+The placement's timing repair ended with 493 failing endpoints on commit 78a9d89 and 287 on
+the variant. The earlier placements of this flow read +1.1 to +3.1 ps on the netlists before
+the change (runs table). As the section above found, the placer settles the loop's cone
+differently for any change of the read side's netlist, so the two rows differ by more than
+the 32 ps of mapped delay between them.
+
+The full flow of this stop runs on commit 78a9d89, because the session's time did not allow a
+second run from the tree onwards. The variant is the better loop logic on both counts and is
+the first change to take with the next layout.
