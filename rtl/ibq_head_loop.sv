@@ -451,7 +451,14 @@ module ibq_head_loop
     end
 
     // Bank of the chunk that holds the end mark; the head chunk's for a slot without one
-    assign slot_end_odd_next[k] = (|slot_end[k][PAIR-1:CHUNK_BYTES]) ^ cur;
+    // Slot k ends in the next chunk when the head chunk holds fewer than k + 1 of the window's
+    // end marks. The count at position 32 gives this early in the cycle and keeps load off the
+    // slot's end vector.
+    if (k == 0) begin : g_end_first
+      assign slot_end_odd_next[k] = (any_end & ~ends_before[CHUNK_BYTES][1]) ^ cur;
+    end else begin : g_end_later
+      assign slot_end_odd_next[k] = ~ends_before[CHUNK_BYTES][k + 1] ^ cur;
+    end
 
     assign branch_head = |(slot_end[k][CHUNK_BYTES-1:0] & pair_branch[CHUNK_BYTES-1:0]);
     assign branch_next = |(slot_end[k][PAIR-1:CHUNK_BYTES] & pair_branch[PAIR-1:CHUNK_BYTES]);

@@ -579,6 +579,8 @@ the change (runs table). As the section above found, the placer settles the loop
 differently for any change of the read side's netlist, so the two rows differ by more than
 the 32 ps of mapped delay between them.
 
-The full flow of this stop runs on commit 78a9d89, because the session's time did not allow a
-second run from the tree onwards. The variant is the better loop logic on both counts and is
-the first change to take with the next layout.
+The variant is the better loop logic on both counts and replaces the end-vector form on main.
+After the clock tree (``make cts``, 4 threads) it read -10.0 ps and hold +6.5 ps, against
+-117.7 ps and +5.9 ps for commit 78a9d89 at 14 threads. The global-route stage of commit
+78a9d89 spent 4,271 s in its setup repair without converging (-143 to -184 ps over 1,200
+iterations), and that run was stopped after the stage.
