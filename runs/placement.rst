@@ -584,3 +584,22 @@ After the clock tree (``make cts``, 4 threads) it read -10.0 ps and hold +6.5 ps
 -117.7 ps and +5.9 ps for commit 78a9d89 at 14 threads. The global-route stage of commit
 78a9d89 spent 4,271 s in its setup repair without converging (-143 to -184 ps over 1,200
 iterations), and that run was stopped after the stage.
+
+At the global route the two part less clearly. The stage's own lines:
+
+.. code-block:: text
+
+   78a9d89   Clock balanced: setup -181.9 ps, TNS -39.24 ns, hold -27.3 ps
+             Repaired: setup -141.0 ps, TNS -10.85 ns, hold -7.9 ps
+             Legalized and routed again: setup -134.7 ps, TNS -8.38 ns, hold -9.8 ps
+   5115377   Clock balanced: setup -262.3 ps, TNS -72.32 ns, hold -40.2 ps
+             Repaired: setup -99.0 ps, TNS -10.75 ns, hold 10.0 ps
+             Legalized and routed again: setup -106.4 ps, TNS -12.61 ns, hold -5.1 ps
+
+The overflow is 299 against 557. Both read far worse than the run of commit a6fd827 on the
+netlist before the change (-54.4 ps, overflow 107). On 5115377 the step from the clock tree's
+estimate to the balanced tree on global-route wires cost 252 ps, against 64 ps on 78a9d89, and the setup repair ran its 1,200
+iterations in 3,997 s, ending at -84 ps before the hold repair took it to -99 ps. The worst
+path (``runs/worst_setup_5115377_grt.txt``) runs from the head mask through the slot count into
+``sc_slot_len[28]``, with a 144 ps stage behind a buffer that drives 33 fF. The build folder
+of this run holds every stage through the global route for ``make route``.

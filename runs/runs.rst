@@ -690,3 +690,28 @@ router's count of violations. Area is standard cells plus macros.
      - 112 by the ECO's router; sign-off 4
      - 10,280.3
      - signoff.rst (Clock tree held through the global route, commit 202d1fe)
+   * - Descriptor-poison RTL with the end bank from the end vectors, from an empty build folder
+       (``make synth`` to ``grt`` at 78a9d89, ``THREADS=14``); stopped after the global route
+     - 78a9d89
+     - global route
+     - -151.3 at placement; -117.7 after the tree; -181.9 after balancing; -141.0 after the
+       repairs; -134.7 at the stage's end
+     - -15.44 at placement; -6.52 after the tree; -8.38 at the stage's end
+     - +5.9 after the tree; -9.8 at the stage's end
+     - 299
+     - 
+     - 9,592.9 at placement
+     - placement.rst (Placement of the descriptor-poison RTL, commit 78a9d89)
+   * - Descriptor-poison RTL with the end bank from the count at position 32, from an empty
+       build folder (``make synth``, ``place`` at ``THREADS=14``; ``make cts``, ``grt`` at
+       ``THREADS=4``; flow scripts of 5115377)
+     - 5115377
+     - global route
+     - -71.8 at placement; -10.0 after the tree; -262.3 after balancing; -99.0 after the
+       repairs; -106.4 at the stage's end
+     - -4.99 at placement; -0.02 after the tree; -12.61 at the stage's end
+     - +6.5 after the tree; -5.1 at the stage's end
+     - 557
+     - 
+     - 9,540.6 at placement
+     - placement.rst (Placement of the descriptor-poison RTL, commit 78a9d89)

@@ -14,12 +14,16 @@ resolved-branch bus passes through in exactly two cycles. The block is built fla
 The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
 checkout through every stage to a final database and GDS. The latest sign-off run (commit
 202d1fe) ends in SIGNOFF OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew)
-stands on a row of `signoff/pending`, with its figure and cause (see Status). The RTL is frozen
-(see RTL freeze).
+stands on a row of `signoff/pending` that names it, with its figure and cause (see Status).
+That run is of the RTL before commits 78a9d89 and 5115377, which mend two defects at the ports
+(see RTL freeze). The RTL at commit 5115377 has been placed (-71.8 ps) and taken through the
+clock tree (-10.0 ps) and the global route (-106.4 ps, TNS -12.61 ns, hold -5.1 ps, overflow
+557), but not yet routed or signed off ([placement record](runs/placement.rst), section
+Placement of the descriptor-poison RTL).
 
 ## Targets and measured results
 
-Figures of the latest complete run: the build folder of the run of commit b5db97d (synthesis
+Figures of the latest complete run, of the RTL before commit 78a9d89: the build folder of the run of commit b5db97d (synthesis
 to clock tree at the stage scripts of commit f77ef44), then `make grt` and `make route` at
 commit a6fd827, and `make eco`, `final` and `signoff` at commit 202d1fe, all at 14 threads
 ([sign-off record](runs/signoff.rst), section Clock tree held through the global route,
@@ -100,6 +104,14 @@ on a netlist that moves the starting utilization more than a point from 46%:
 
 The core is 2.47:1, and the starting utilization is 45.95% (`checks/utilization.tcl`). A later
 RTL change needs a reason from a report, a review or a failing test.
+
+Commits 78a9d89 and the one after it changed the frozen RTL for two defects that bench steps
+show: a descriptor
+error now poisons every slot from its chunk, and `slot_valid`, `chk_credit` and
+`ring_out_valid` are low from the first cycle of their domain's reset. The window, the latency
+of 8 cycles and the outline are unchanged. The netlist gains 20 registers: each slot's end-mark
+bank at SC and its descriptor flag at X1, and each bank's descriptor flag in its byte half and
+in its hold register.
 
 ## Release 1.0
 
@@ -228,6 +240,8 @@ four-state check, utilization, SLVT share and through bus. The view check failed
 run, because it took the timing models' pg_pins for signal pins; corrected in commit 28a67ce,
 it passes on the release run's views (`make check-views`, all eight sessions).
 In the latest sign-off run (commit 202d1fe) the own checks fail on the bus plan only. The
+pending rows name the failing items of that run. The RTL at commit 5115377 passes the bench
+(16 items), coverage and mutants, and CI through placement; its layout and sign-off are open. The
 clock-skew check passes since the global-route stage keeps the clock tree as it was balanced
 and the clock-skew check reads the SC registers' planned offsets from the ECO's plan file.
 
