@@ -247,6 +247,10 @@ and the clock-skew check reads the SC registers' planned offsets from the ECO's 
 
 Known weaknesses, not yet answered by a test or a run:
 
+- The pending rows name their items (NAME:CHECK:ITEM) after the checks' own item names and the
+  records of the run of commit 202d1fe. No sign-off run has read them yet, because that run's
+  build folder is gone; a row that matches no failing item fails the next run and must go.
+
 - `a_pending_range` in `ibq_bank_read` fired before the reset synchronizer held the reset,
   because the synchronizer's flops have no reset and the check trusted `rst` from the first
   edge. An unknown `rst` now disables it, and the bench starts the RTL's assertions at the third
