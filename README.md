@@ -63,6 +63,7 @@ are estimates where a path touches a macro.
 | `model/` | the cycle model of the read side (`python3 model/ibq_model.py --table`) |
 | `constraints/` | SDC by mode: `ibq_func.sdc`, `ibq_shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | scripts of earlier ECOs, kept outside the build and CI (see Scripts of earlier ECOs) |
 | `checks/` | the project's own measurements on the layout: utilization, SLVT share, clock skew, through bus, bus plan |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | specification, interface, design review, bus plan |
@@ -115,117 +116,25 @@ in its hold register.
 
 ## Release 1.0
 
-Release 1.0 is the flow of commit b31f323. `make signoff THREADS=8` ran in a clean clone of
-commit 854e435 with an empty build folder through the detailed route; its ECO stage then
-diverged and was stopped, commit b31f323 made the final stage read the routed database (no
-earlier stage's script changed), and `make signoff THREADS=9` at b31f323 in the same clone
-finished the final stage, the GDS, the sign-off run and the project's own checks. Then
-`signoff run signoff/ibq.toml --release` ran on that build with the pending list of commit
-239f368 ([record](runs/signoff.rst), section Release run). Its verdict is SIGNOFF FAIL (23
-passed, lock and ir among them; failed: routing, drc, lvs, slack, clocks, electrical), and the
-block is **not signed off**. Each miss, with
-its reason:
+Release 1.0 is the flow of commit b31f323. Its `signoff run signoff/ibq.toml --release` reads
+SIGNOFF FAIL (23 passed; failed: routing, drc, lvs, slack, clocks, electrical), and that block
+is **not signed off**. The run, its misses and their reasons are in the
+[sign-off record](runs/signoff.rst), section Release run, commit b31f323. Every later run, with
+the change it judged, is a row of the [runs table](runs/runs.rst) and a section of the
+record that the row names.
 
-- Setup misses by 235.9 ps at SS on the head loop's SC stage (446 endpoints). The loop's
-  15,221-cell cone spreads over most of the width while its registers sit east of the centre.
-  Six attempts are recorded (runs table); the fix left is structural (a compact loop, in RTL
-  or placement).
-- Hold misses by 30.9 ps at FF on 18 endpoints, scan inputs of the head mask and mark halves
-  and the bank reads' hold registers (TT -14.7 ps, SS -7.1 ps). The ECO repairs
-  them on its own estimate (+5.1 ps), but its detailed route diverges, so the final database
-  does not have its buffers.
-- The detailed route leaves 4 violations, 2 of them shorts on M2 in the north band, which LVS
-  finds; DRC finds one rule class beyond a stock block's (V1.S.3, 11 markers).
-- 522 pins exceed the slew limit at SS; the ECO would buffer them (same cause as hold).
-- The head mask registers stand 89.3 ps after the port registers' mean (bar 62.5 ps), and
-  one clock pin has 64.6 ps of slew at TT (bar 60 ps).
-- The project's own checks: register skew on clk is 133.5 ps against the own bar of 100 ps,
-  and every planned bus misses its layer bar and most of their station areas (bus plan, 13
-  misses).
-- `ir` failed only on its pending row, which is removed: both rails pass.
+## Scripts of earlier ECOs
 
-The later commit 2a6a102 keeps the global-route stage's routes for the detailed router. On its
-route setup is -227.8 ps, TNS -18.69 ns, hold -12.2 ps and the router leaves one violation
-([routing record](runs/routing.rst), section Estimate and route).
+These ECO steps ran inside `flow/eco.tcl` at the commits named, on those commits' routed
+blocks. The current flow does not need them, and neither the build nor CI runs them. Each file
+holds the step as it stood, with a header that says where it ran and what replaced it; to run
+one again, check out its commit and run `make eco`.
 
-The ECO stage routes since commit 588bcd7: its detailed route had diverged because the
-extraction in the same session reorders the database's wires, and the stage now reads the
-SPEF of an extract stage of its own. On the route of commit 2a6a102 (a scratch folder, not a
-clean checkout) the ECO and final stages of commit 588bcd7 gave, in `signoff run`: hold met at
-every corner (+4.9 ps), no short (LVS passes), one router violation (M6 spacing to VDD), setup
--214.2 ps on 243 endpoints, 128 pins over the slew limit at SS, port registers up to 70.4 ps
-from the mean ([sign-off record](runs/signoff.rst), section ECO on the kept-routes route).
-Commits 574d27c and 8de8bd8 delay the clock tree's early branches: at the clock-tree stage
-setup went from -63.2 to -15.5 ps and the register skew from 81.0 to 39.4 ps, and at the global
-route from -118.5 to -89.9 ps after repair ([clock-tree record](runs/clock_tree.rst), section
-Early branches delayed). A block routed with them has not been through sign-off yet.
-
-The placement estimate had read the routed block 135 ps too well. Commit 5bb4254 estimates the
-placement's and the clock tree's wires with the platform's values times 1.3, which matches the
-sign-off extraction of a routed block within 0.2 ns of TNS ([routing record](runs/routing.rst),
-section Estimate and extraction), and has synthesis map the head loop's module for the least
-delay that ABC reaches (634 against 955 ps of logic). Commit 486ec3d holds the SC registers to
-the window band under the macro block. On the calibrated estimate the placed block went from
--123.0 ps (TNS -18.6 ns) to +2.9 ps with no failing endpoint, while the placement's own
-overflow estimate rose from 720 to 2,713 ([placement record](runs/placement.rst), section
-Calibrated estimate and the loop's mapping). That flow has not been routed yet.
-
-`make signoff THREADS=8` at commit baf922b routed the balanced tree: SIGNOFF FAIL with 23
-checks passed. Every clock item passed (port registers and clock slew), and the register skew
-fell to 61.7 ps (own bar 100 ps). Setup at SS was -367.6 ps (TNS -20.26 ns), hold -1.1 ps at
-FF on one scan input, 188 pins over the slew limit at SS, one router violation and 8 V1.S.3
-markers ([sign-off record](runs/signoff.rst), section Balanced tree, commit baf922b). The
-setup figure comes from one ECO buffer that drove 59.2 fF: the ECO had timed the nets that it
-made with no wire. The ECO stage now estimates them before it reads the extracted parasitics
-([routing record](runs/routing.rst), section Detailed route of the balanced tree). The
-clock-tree stage now holds `scan_en` at 0 during its setup repair, which took the clock tree of
-commit 486ec3d from -40.2 to -10.5 ps (TNS -2.38 to -0.07 ns) at equal hold and area
-([clock-tree record](runs/clock_tree.rst), section Setup repair with scan_en held). Neither
-change has been through global route, routing or sign-off yet.
-
-The placement with the SC registers in the window band and the clock tree with `scan_en` held
-were routed at commits 7a3ffeb and 0a7db07 ([routing record](runs/routing.rst), sections Route
-of the clock tree with scan_en held and ECO with hold repair only). The global route overflowed
-by 202 and read -28.4 ps after repair; the extracted route read -118.6 ps. The final stage now
-swaps the cells of the paths within 10 ps of setup to their SLVT twins on the routed block,
-timed on the ECO database's own extraction; the swaps keep every wire. With an ECO that also
-repaired slew, sign-off read -163.4 ps, 6 shorts and 69 slew pins (the ECO's slew buffers
-rerouted 387 long nets and lost 85 ps). With the ECO repairing hold only, sign-off read
--94.4 ps, hold met at every corner, 31 shorts and 139 slew pins. The remaining setup misses
-are the SC stage of the head loop, whose capture clock arrives 61.9 ps before the launch clock
-on the worst path; the shorts lie in two spots of high cell density.
-
-Commit 6a94fae puts the core's M5 straps at 10.8 um for each rail, because those shorts sat on
-the strap columns, whose via stacks put pads on five signal layers, and keeps signal V1 30 nm
-from the grid's V1 arrays by obstructions during routing. The clock balancing plans the SC
-registers 80 ps late, and the ECO of commit 5c25d25 delays them further on the routed block
-(four buffers after the head loop's clock gate, two on each leaf of the ungated SC registers).
-The final stage swaps the drivers of pins over the slew limit to SLVT. Run from the placement
-to sign-off at 14 threads ([routing record](runs/routing.rst), section Grid at 10.8 um and the
-late SC clock): global-route overflow 147 against 202, the routed slack 34 ps below the global
-route's against 90 ps, and sign-off at commit 2d23ded read setup -18.5 ps at SS on 6 endpoints
-(the SC stage passes), hold met, 11 routing violations with 8 shorts at one strap column, one
-V1.S.3 marker and 6 slew pins. The grid change broke the IR drop (VSS 3.86%), at the end of one
-macro channel's rows, 8 um of M1 from their only strap
-([power grid record](runs/power_grid.rst), section Core straps at 10.8 um); the ECO of commit
-bf1c1d0 adds a second strap column of each rail there, and sign-off at that commit reads VDD
-2.75% and VSS 2.52%, with 25 routing violations (8 shorts) and setup -18.9 ps. The grid script
-itself still needs that strap in every channel. The ungated SC
-registers are port registers, so their late clock fails the port skew bar (136.6 ps after the
-mean). A larger planned offset for the SC registers (160 ps) was tried at the clock tree and
-global route and left the head loop's own paths at -43.0 ps
-([clock-tree record](runs/clock_tree.rst), section Late clock at the SC registers).
-
-Since commit 4e45e45 the core straps stand at 8.73 um, a third of the macro pairs' pitch, with
-one column centred on each pair, where no bus crosses, and two in each channel; every column
-keeps its rail stacks, so no channel needs a copied strap
-([power grid record](runs/power_grid.rst), section Core straps at a third of the macro pairs'
-pitch). The same commit puts every output port's buffer at its pin and drives the head loop's
-clock-gate enable from the stall gate itself, so that the SC pass mask's multiplexers have a
-net of their own for the hold repair ([clock-tree record](runs/clock_tree.rst), section Stall
-net split at the placement stage). The sign-off runs of commits 70436ae and f77ef44 read 1.66%
-of drop, no hold miss from `slot_ready`, and passing views; the column over the descriptor
-macros' pair, at the centre of the compaction band, now holds most of the routing violations.
+| Script | Runs at commit | What it did | Replaced by |
+|---|---|---|---|
+| `eco/channel_strap_bf1c1d0.tcl` | bf1c1d0 | copies each rail's strap column 5.4 um east in the macro channel whose rows read 3.86% of IR drop at 2d23ded | straps in every channel in the grid (923af4b), then the grid at a third of the macro pairs' pitch (4e45e45) |
+| `eco/sc_clock_buffers_70576a3.tcl` | 70576a3 (from 5c25d25) | four buffers after the head loop's clock gate and two on each leaf of the ungated SC registers | a delay on each SC leaf, bounded by setup and hold (a6fd827) |
+| `eco/repeaters_b5db97d.tcl` | b5db97d (from 3da2cfe) | a repeater on each long wire of a failing path and each net over the slew limit, kept where it gains | taken out at 70576a3: the ECO's route ended at 4,837 violations |
 
 ## Status
 
