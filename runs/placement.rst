@@ -603,3 +603,55 @@ iterations in 3,997 s, ending at -84 ps before the hold repair took it to -99 ps
 path (``runs/worst_setup_5115377_grt.txt``) runs from the head mask through the slot count into
 ``sc_slot_len[28]``, with a 144 ps stage behind a buffer that drives 33 fF. The build folder
 of this run holds every stage through the global route for ``make route``.
+
+Placement's routability on commit 5115377
+=========================================
+
+The route of commit 5115377 did not converge (routing record, section Route of commit
+5115377): its global route overflowed by 557, most of it in the north band between x = 60 and
+120 um, over the head loop's cone. Two placements in a scratch worktree, each from the
+synthesis, floorplan, power grid and scan databases of that run and with one change to
+``flow/place.tcl``, asked whether the placer's own settings could take the congestion out.
+Both ran at 12 threads beside the route.
+
+The committed placement's log shows that the placer's routability mode does nothing here.
+Its estimate (RUDY) read a weighted congestion of 1.117 in the first routability round and
+1.167 in the second, inflated cells by 0.95% and 1.30%, found no improvement, and went back to
+its snapshot: ``Total routability artificial inflation: 0.00``. Its own estimate had 1.1% of
+its tiles over, where the global route then overflowed.
+
+- ``-routability_use_grt``, so that the placer judges congestion by the global router. The
+  first routability round read 1.020 (205 tiles over) and inflated 0.68%. The placement then
+  stopped on a floating-point exception in the timing-driven step's design repair
+  (``rsz::RepairDesign::repairNetWire`` under ``gpl::TimingBase::executeTimingDriven``). Not
+  usable in this version of OpenROAD.
+- ``-density 0.54`` in place of 0.60: the standard cells take 46% of the core's free area, so
+  0.54 still leaves the placer room while it caps the band's packing. This time the
+  routability mode kept 5.00% of inflation. Worse on every figure:
+
+.. list-table:: Placement of commit 5115377 at two target densities (``make place``; placement
+   estimate of the global route, 5 congestion rounds)
+   :header-rows: 1
+
+   * - Density
+     - HPWL after legalization (um)
+     - Estimate's overflow
+     - Setup (ps)
+     - TNS (ns)
+     - Loop registers, x at 10% to 90% (um)
+   * - 0.60 (committed, 14 threads)
+     - 570,420
+     - 5,092
+     - -71.8
+     - -4.99
+     - 45.4 to 175.0
+   * - 0.54 (12 threads)
+     - 630,060
+     - 7,603
+     - -164.5
+     - -34.59
+     - 106.5 to 207.6
+
+The lower density spread the cone further (HPWL +10%) and raised the overflow. Neither change
+is kept. Looser packing did not lower the congestion, so the next change to try is to the
+floorplan (where the loop's cone may lie) or to the loop's logic, judged at the global route.

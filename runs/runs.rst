@@ -715,3 +715,34 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 9,540.6 at placement
      - placement.rst (Placement of the descriptor-poison RTL, commit 78a9d89)
+   * - Detailed route of the row above (``make route THREADS=14`` at 5115377, 24 rounds at
+       most); stopped in round 13 without a database
+     - 5115377
+     - detailed route, not finished
+     - 
+     - 
+     - 
+     - 557
+     - 644 after round 12 (5,130 after round 3, 810 after round 10)
+     - 
+     - routing.rst (Route of commit 5115377)
+   * - Placement of 5115377 with ``-routability_use_grt`` (scratch worktree, 12 threads)
+     - 5115377 and the option
+     - placement, stopped on a floating-point exception in the timing-driven step
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - placement.rst (Placement's routability on commit 5115377)
+   * - Placement of 5115377 at a target density of 0.54 (scratch worktree, 12 threads)
+     - 5115377 and the option
+     - placement
+     - -164.5
+     - -34.59
+     - not run
+     - 7,603 (estimate; 5,092 at 0.60)
+     - 
+     - 
+     - placement.rst (Placement's routability on commit 5115377)
