@@ -9,17 +9,14 @@ configuration ring sets the slot limit and reads the error count, and the branch
 resolved-branch bus passes through in exactly two cycles. The block is built flat in ASAP7 for
 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![The routed block: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
+![The routed block of the sign-off run of commit 202d1fe: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
 
-The block is **not signed off**. The release run (Release 1.0 below) took it from a clean
-checkout through every stage to a final database and GDS. The latest sign-off run (commit
-202d1fe) ends in SIGNOFF OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew)
-stands on a row of `signoff/pending` that names it, with its figure and cause (see Status).
-That run is of the RTL before commits 78a9d89 and 5115377, which mend two defects at the ports
-(see RTL freeze). The RTL at commit 5115377 has been placed (-71.8 ps) and taken through the
-clock tree (-10.0 ps) and the global route (-106.4 ps, TNS -12.61 ns, hold -5.1 ps, overflow
-557), but not yet routed or signed off ([placement record](runs/placement.rst), section
-Placement of the descriptor-poison RTL).
+The block is **not signed off**. The latest sign-off run (commit 202d1fe) ends in SIGNOFF
+OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew) stands on a row of
+`signoff/pending` that names it, with its figure and cause (see Status). That run is of the
+RTL before commits 78a9d89 and 5115377, which mend two defects at the ports (see RTL freeze).
+The RTL of commit 5115377 has no routed layout: its global route overflows by 557, and its
+detailed route did not converge (see Layout of the current RTL).
 
 ## Targets and measured results
 
@@ -50,6 +47,28 @@ commit 202d1fe). Where an earlier run read better, its figure is given too.
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
+
+## Layout of the current RTL
+
+The RTL of commit 5115377, from an empty build folder (`make synth` to `make route`; the
+figures below are the stages' own, at SS):
+
+| Stage | Setup (ps) | TNS (ns) | Hold at FF (ps) | Overflow | Record |
+|---|---|---|---|---|---|
+| Placement (14 threads) | -71.8 | -4.99 | | 5,092 (estimate) | [placement record](runs/placement.rst), section Placement of the descriptor-poison RTL |
+| Clock tree (4 threads) | -10.0 | -0.02 | +6.5 | | same |
+| Global route (4 threads) | -106.4 | -12.61 | -5.1 | 557 | same |
+| Detailed route (14 threads) | | | | 644 violations after round 12 (13 of 24 rounds, counted from 0); stopped | [routing record](runs/routing.rst), section Route of commit 5115377 |
+
+The global route's overflow lies in the north band between x = 60 and 120 um, over the head
+loop's cone, against 107 on the netlist before the change (commit a6fd827). The detailed
+route's rounds slowed as their count of violations fell (43 minutes for round 12), and the run
+was stopped without a database. Its violations gather in that band and at the core strap
+column x = 92.8 um. Neither the placer's routability mode judged by the global router (it stops on a
+floating-point exception) nor a lower target density (0.54: setup -164.5 ps, overflow estimate
+7,603) helped at placement ([placement record](runs/placement.rst), section Placement's
+routability on commit 5115377). The next change to try is to the floorplan or to the loop's
+logic, judged at the global route.
 
 ## Layout of the repository
 
@@ -138,27 +157,27 @@ one again, check out its commit and run `make eco`.
 
 ## Status
 
-The RTL, the bench and the flow through placement run in CI. Every sign-off check that is not
-listed above passes in the release run: lock (in the `--release` run), design, bench,
-coverage (100% of lines and branches), mutants, gatesim (every bench run on the synthesized
-and the final netlist), size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, corners, parasitics, constrained, exceptions, sdc and goals; antenna is not
-applicable (the kit has no antenna rules). The project's own checks pass on the final layout
-except the bus plan and the register skew: scan flush, timed scan shift at FF and SS, the
-four-state check, utilization, SLVT share and through bus. The view check failed in the release
-run, because it took the timing models' pg_pins for signal pins; corrected in commit 28a67ce,
-it passes on the release run's views (`make check-views`, all eight sessions).
-In the latest sign-off run (commit 202d1fe) the own checks fail on the bus plan only. The
-pending rows name the failing items of that run. The RTL at commit 5115377 passes the bench
-(16 items), coverage and mutants, and CI through placement; its layout and sign-off are open. The
-clock-skew check passes since the global-route stage keeps the clock tree as it was balanced
-and the clock-skew check reads the SC registers' planned offsets from the ECO's plan file.
+CI runs the cycle model's self-test, the four-state check, the bench with coverage and mutants,
+and the flow through placement with the floorplan check and `signoff --early`. The RTL of
+commit 5115377 passes the bench (16 items), coverage and mutants, and CI.
+
+In the latest sign-off run (commit 202d1fe, the RTL before 78a9d89) 22 checks pass: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, power, ir, corners, parasitics, constrained, exceptions, sdc and goals; antenna is
+not applicable (the kit has no antenna rules). The
+project's own checks pass there except the bus plan: scan flush, timed scan shift at FF and SS,
+the four-state check, utilization, SLVT share, clock skew, through bus and the views. The
+pending rows name the items that fail in that run.
 
 Known weaknesses, not yet answered by a test or a run:
 
 - The pending rows name their items (NAME:CHECK:ITEM) after the checks' own item names and the
   records of the run of commit 202d1fe. No sign-off run has read them yet, because that run's
-  build folder is gone; a row that matches no failing item fails the next run and must go.
+  build folder is gone and the current RTL has no routed layout; a row that matches no failing
+  item fails the next run and must go.
+- The RTL of commit 5115377 has not been through gate-level simulation on a final netlist,
+  equivalence on a final netlist, the sign-off layout checks or the project's own checks on a
+  final layout, because it has no routed layout.
 
 - `a_pending_range` in `ibq_bank_read` fired before the reset synchronizer held the reset,
   because the synchronizer's flops have no reset and the check trusted `rst` from the first
@@ -216,18 +235,15 @@ Known weaknesses, not yet answered by a test or a run:
   offsets: the ECO writes each SC register's offset as the global-route stage's 80 ps plus
   20 ps for each buffer on its leaf net (``BUILD/eco_sc_plan.txt``), and 20 ps is an estimate
   of a BUFx4 with a short net at SS.
-- A flow stage's script must not be edited while the stage runs: OpenROAD read the changed
-  file at the end of the hold-only ECO of this session's route, which stopped before it wrote
-  its database.
-- The placement with the SC registers in the window band raised the global-route overflow from
-  20 to 202; with the core's M5 straps at 10.8 um it is 147, and the route's shorts gather at
-  one strap column in the north band (routing record).
-- CI took 846 s in a fresh clone of commit ee65552 with an empty HOME (`.ci/run`, 8 threads)
-  with no other run on the machine, 1,033 s in a fresh clone of commit d8a9b64 beside a
-  flow run at 14 threads, 938 s in a fresh clone of commit 8c74ace, 909 s in one of commit
-  37636ee and 874 s in one of commit ee09a54, each with an empty HOME and alone. Beside heavier
-  flow runs it took 2,328 s (commit 8de8bd8) and 29 minutes at the release, over its 20-minute
-  aim. Global placement takes most of it.
+- A flow stage's script must not be edited while the stage runs: OpenROAD read a changed file at
+  the end of a hold-only ECO, which then stopped before it wrote its database.
+- The global-route overflow moves widely with small changes of the netlist, at unchanged
+  placement scripts: 107 on the netlist of commit a6fd827, 299 at 78a9d89 and 557 at 5115377,
+  where the detailed route did not converge. The placer's routability mode added no inflation on
+  the netlist of 5115377 (placement record, section Placement's routability on commit 5115377).
+- CI took about 75 minutes in a fresh clone of commit caef697 with an empty HOME (`.ci/run`,
+  8 threads). Synthesis takes about 14 minutes of it, 12 of them in
+  ABC's map of the head loop; global placement takes most of the rest.
 - The global router at times stops on its own edge-usage check (GRT-0229, an edge's usage read
   beyond its limit). It stopped the placement estimate of CI at commit a4f0f7c in both of two
   fresh clones, while two later placements of the same checkout, one mirrored cell apart, passed.
