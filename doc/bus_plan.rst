@@ -6,7 +6,7 @@ ibq moves wide data across a 212.1 x 86.4 um core: 339 bits of each chunk from t
 into 18 macros, 744 bits of read data out of them, a 64-byte window ring into eight compaction
 lanes, 1,080 bits of slots to the south pins, and the branch unit's 193-bit update bus from the
 east edge to the west edge. The macro block (124.9 x 34.1 um, nine columns of two macros and
-five 14 um channels) sits at the centre of the width, 15.6 um below the north edge. This plan
+five 14 um channels) sits at the centre of the width, 19.92 um below the north edge. This plan
 gives each of these buses its register stations, its routing layers and its repeater spacing,
 and ``checks/bus_plan.tcl`` holds a routed or global-routed database to them.
 
@@ -80,7 +80,10 @@ Station areas
 
 Every station's registers have an area of the floorplan in which they are planned. The check
 finds the areas from the core and the macros. The three bands below the macro block take the
-floorplan's estimates of 8, 20 and 5 um, scaled to the 36.7 um that the block leaves.
+floorplan's estimates of 8, 20 and 5 um, scaled to the 36.7 um that the block left below it
+in the first floorplan. The block now stands 4.32 um lower, for a taller north band, and the
+check keeps the same band heights, so its window band reaches 4.32 um further into the
+compaction band.
 
 .. list-table:: Station areas
    :header-rows: 1

@@ -1153,6 +1153,12 @@ The band heights below the macro block are estimated from flop area (ASAP7 SDFHx
 1.35 x 0.27 um) and about 0.1 um2 per logic cell at 60% local density. They add up to 80.6 um
 against 82.6 um of core height.
 
+The placed block takes a north band of 19.92 um and a window band of 4.68 um, for a core
+of 86.4 um. The placer puts the head loop's cone in the north band across the width, beside
+the write side, and with a north band of 15.6 um the global route overflowed there by 557
+(commit 5115377). The window band holds the SC registers alone, since the placement keeps its
+rows for them.
+
 **Pins.** North pins are on M5 and M7 (vertical) in byte order above their slices; south pins on
 M5 and M7 in slot order west to east, with ``slot_ready`` and ``mchk_err`` at the centre. The
 through-bus pins are on M4 and M6 (horizontal) at the height of the macro block on the east and

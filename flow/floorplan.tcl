@@ -76,7 +76,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 set column_slices {0 1 2 3 8 4 5 6 7}
 set column_pin_edges {west east west east west east west east west}
 set channel_width 14.0
-set north_band 14.0
+
+# The north band is at least 18 um, 19.92 um on the row grid. The head loop's
+# cone settles there over the width, beside the write side, and with the
+# 15.6 um band of the first floorplan the global route of commit 5115377
+# overflowed by 557, almost all of it on the horizontal layers in that band
+# at the centre of the width (placement record, section North band and
+# window band).
+set north_band 18.0
 set site_width 0.054
 
 set macros [dict create]

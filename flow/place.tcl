@@ -199,8 +199,10 @@ dict for {station box} $station_boxes {
 # placer drew them south to the lanes (y = 7 to 45 um from 10% to 90%), the
 # last gates of the SC paths followed them, and those paths ended the worst
 # of the block. The band's full width lets each stand over its lane; a 70 um
-# box at the centre read 22 ps worse after placement.
-set sc_box [list [$core xMin] [expr {$block_y0 - round(9.0 * $dbu)}] [$core xMax] $block_y0]
+# box at the centre read 22 ps worse after placement. The band is the 4.68 um
+# under the macro block: the block stands 4.32 um lower than in the first
+# floorplan, for a taller north band, and the compaction band keeps its height.
+set sc_box [list [$core xMin] [expr {$block_y0 - round(4.68 * $dbu)}] [$core xMax] $block_y0]
 set sc_region [odb::dbRegion_create $block sc_registers]
 $sc_region setRegionType INCLUSIVE
 odb::dbBox_create $sc_region {*}$sc_box

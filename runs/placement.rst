@@ -655,3 +655,110 @@ its tiles over, where the global route then overflowed.
 The lower density spread the cone further (HPWL +10%) and raised the overflow. Neither change
 is kept. Looser packing did not lower the congestion, so the next change to try is to the
 floorplan (where the loop's cone may lie) or to the loop's logic, judged at the global route.
+
+
+North band and window band
+==========================
+
+The global route of commit 5115377 overflowed by 557, almost all of it on the horizontal
+layers at x = 60 to 120 um (section above, and routing record, section Route of commit
+5115377). Seven placements of the same netlist asked which part of the floorplan crowds that
+band. Each ran in a scratch folder from the synthesis of that run, with one change to
+``flow/place.tcl`` or ``flow/floorplan.tcl`` (the floorplan, power grid and scan stages run
+again where the floorplan changed). Each placed database then got a first global route in a
+scratch session, with the global-route stage's layers, capacity adjustments and ten rounds,
+and nets of more than 1,000 pins (the clocks before the tree) left out. That route is
+shorter than the stage's own, but it orders the trials the way the stage would and takes ten
+minutes.
+
+.. list-table:: Placements of commit 5115377 (placement's own figures, calibrated estimate,
+   ideal clocks; "first global route" is the scratch route on the placed database)
+   :header-rows: 1
+
+   * - Trial (threads)
+     - Setup (ps)
+     - TNS (ns)
+     - Estimate's overflow
+     - First global route's overflow
+   * - as committed: north band 15.6 um, SC registers in the 9 um window band (14)
+     - -71.8
+     - -4.99
+     - 5,092
+     - 354
+   * - SC box of 2.16 um at the foot of the window band (7)
+     - -121.9
+     - -23.59
+     - 9,692
+     - 1,016
+   * - SC box of 2.16 um just below the macros' row cut (7)
+     - -51.7
+     - -2.04
+     - 6,135
+     - 606
+   * - no SC region (5)
+     - -182.4
+     - -81.40
+     - 988
+     - 28
+   * - north band 17.76 um, macro block 2.16 um lower, SC box as committed (5)
+     - -99.8
+     - -14.29
+     - 3,597
+     - 212
+   * - both of the two rows above (5)
+     - -127.0
+     - -66.54
+     - 924
+     - 46
+   * - north band 19.92 um, macro block 4.32 um lower, SC box the 4.68 um left under the
+       block (5)
+     - -167.5
+     - -12.51
+     - 3,201
+     - 146
+
+The SC region decides most of the overflow. Without it the first route overflows by 28, but
+the placer then spreads the head loop's cone over the whole core: the worst SC path starts at
+``u_next_half.valid_reg`` (x = 132 um), runs west to a gate at x = 5 um and y = 27 um and back
+east to ``sc_slot_brtag[58]`` at x = 155 um, and 3,082 endpoints failed before the timing
+repair (527 as committed). Taking rows from the region (the two 2.16 um boxes) does not help:
+the freed rows fill with other logic and the overflow rises. The region therefore stays, and
+the north band, where the loop's cone settles beside the write side, gets the rows instead.
+The taller north band lowered the overflow at each step (354, 212, 146), with most of what
+is left still in the north band over the centre pairs.
+
+Two of these went on to the clock-tree stage (``flow/cts.tcl`` in the scratch folder), and
+each clock-tree database got the same first global route:
+
+.. list-table:: Clock-tree stage and first global route on its database
+   :header-rows: 1
+
+   * - Floorplan (threads)
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - First global route's overflow
+   * - as committed (4)
+     - -10.0
+     - -0.02
+     - +6.5
+     - 643 (557 in the stage's own first route)
+   * - north band 17.76 um (10)
+     - -67.3
+     - -8.48
+     - +6.4
+     - 360
+   * - north band 19.92 um, window band 4.68 um (14)
+     - -104.1
+     - -5.20
+     - -3.6 (3,859 hold buffers)
+     - 283
+
+The flow takes the last row: ``flow/floorplan.tcl`` asks for a north band of at least 18 um
+(19.92 um on the row grid) and ``flow/place.tcl`` holds the SC registers to the 4.68 um under
+the block. The compaction band keeps its height. The floorplan, power grid, scan, placement
+and clock-tree databases of the build folder are those of the scratch run, whose scripts
+differed from the committed ones in comments only. The overflow of 283 is still well above
+the 107 of the last netlist that routed (commit a6fd827), and setup after the tree is 94 ps
+worse than on the committed floorplan, so this is a step, not the end of the question. The
+head loop's registers still span x = 103 to 177 um and its cone x = 21 to 197 um (10% to 90%).

@@ -746,3 +746,27 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 
      - placement.rst (Placement's routability on commit 5115377)
+   * - Seven placements of 5115377: SC box 2.16 um tall at the foot and at the top of the
+       window band, no SC region, north band 17.76 um, both, north band 19.92 um with a
+       4.68 um window band (scratch folders, 5 and 7 threads, first global route on each
+       placed database)
+     - 5115377 and the change
+     - placement
+     - -51.7 to -182.4
+     - -2.04 to -81.40
+     - not run
+     - first global route 28 to 1,016 (354 as committed)
+     - 
+     - 9,657.3 with the north band of 19.92 um
+     - placement.rst (North band and window band)
+   * - Clock tree of the north band of 17.76 um and of 19.92 um (scratch folders, 10 and 14
+       threads, first global route on each database)
+     - 5115377 and the change
+     - clock tree
+     - -67.3 and -104.1
+     - -8.48 and -5.20
+     - +6.4 and -3.6
+     - first global route 360 and 283 (643 as committed)
+     - 
+     - 
+     - placement.rst (North band and window band)
