@@ -762,3 +762,24 @@ differed from the committed ones in comments only. The overflow of 283 is still 
 the 107 of the last netlist that routed (commit a6fd827), and setup after the tree is 94 ps
 worse than on the committed floorplan, so this is a step, not the end of the question. The
 head loop's registers still span x = 103 to 177 um and its cone x = 21 to 197 um (10% to 90%).
+
+``make grt THREADS=14`` then ran on that clock tree in the build folder (5,258 s, of which the
+setup repair took 2,609 s). The stage's own lines, against those of the first floorplan
+(section Placement of the descriptor-poison RTL):
+
+.. code-block:: text
+
+   c47b372   first global route: overflow 277 (M4 114, M6 88, M2 71)
+             Clock balanced: setup -178.9 ps, TNS -36.48 ns, hold -35.3 ps
+             Repaired: setup -21.1 ps, TNS -0.27 ns, hold 0.4 ps
+             Legalized and routed again: setup -66.3 ps, TNS -5.36 ns, hold -0.5 ps
+   5115377   first global route: overflow 557 (M6 281, M4 163, M2 87)
+             Clock balanced: setup -262.3 ps, TNS -72.32 ns, hold -40.2 ps
+             Repaired: setup -99.0 ps, TNS -10.75 ns, hold 10.0 ps
+             Legalized and routed again: setup -106.4 ps, TNS -12.61 ns, hold -5.1 ps
+
+The worst path at the stage's end (``runs/worst_setup_c47b372_grt.txt``) runs from
+``head_mask[2]`` into ``u_head_half.start_mark[16]``: the loop's own path, whose capture clock
+arrives 60 ps before its launch clock (395.5 against 455.5 ps). Of the 271 tracks of overflow
+in the congestion report's boxes, 216 lie above y = 60 um between x = 60 and 150 um, over
+the centre pairs.

@@ -770,3 +770,14 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 
      - placement.rst (North band and window band)
+   * - Global route on the north band of 19.92 um (``make grt THREADS=14`` from the clock tree
+       of the row above)
+     - c47b372
+     - global route
+     - -178.9 after balancing; -21.1 after the repairs; -66.3 at the stage's end
+     - -5.36 at the stage's end
+     - -0.5 at the stage's end
+     - 277
+     - 
+     - 10,474.8
+     - placement.rst (North band and window band)

@@ -15,8 +15,9 @@ The block is **not signed off**. The latest sign-off run (commit 202d1fe) ends i
 OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew) stands on a row of
 `signoff/pending` that names it, with its figure and cause (see Status). That run is of the
 RTL before commits 78a9d89 and 5115377, which mend two defects at the ports (see RTL freeze).
-The RTL of commit 5115377 has no routed layout: its global route overflows by 557, and its
-detailed route did not converge (see Layout of the current RTL).
+The RTL of commit 5115377 has no routed layout yet: on the first floorplan its detailed route
+did not converge, and on the taller north band of commit c47b372 it has reached the global
+route (see Layout of the current RTL).
 
 ## Targets and measured results
 
@@ -50,25 +51,25 @@ are estimates where a path touches a macro.
 
 ## Layout of the current RTL
 
-The RTL of commit 5115377, from an empty build folder (`make synth` to `make route`; the
-figures below are the stages' own, at SS):
+The RTL of commit 5115377 on the floorplan of commit c47b372, whose north band is 19.92 um
+and window band 4.68 um (15.6 and 9 um before). Figures are the stages' own, at SS:
 
 | Stage | Setup (ps) | TNS (ns) | Hold at FF (ps) | Overflow | Record |
 |---|---|---|---|---|---|
-| Placement (14 threads) | -71.8 | -4.99 | | 5,092 (estimate) | [placement record](runs/placement.rst), section Placement of the descriptor-poison RTL |
-| Clock tree (4 threads) | -10.0 | -0.02 | +6.5 | | same |
-| Global route (4 threads) | -106.4 | -12.61 | -5.1 | 557 | same |
-| Detailed route (14 threads) | | | | 644 violations after round 12 (13 of 24 rounds, counted from 0); stopped | [routing record](runs/routing.rst), section Route of commit 5115377 |
+| Placement (5 threads) | -167.5 | -12.51 | | 3,201 (estimate) | [placement record](runs/placement.rst), section North band and window band |
+| Clock tree (14 threads) | -104.1 | -5.20 | -3.6 | | same |
+| Global route (14 threads) | -66.3 | -5.36 | -0.5 | 277 | same |
 
-The global route's overflow lies in the north band between x = 60 and 120 um, over the head
-loop's cone, against 107 on the netlist before the change (commit a6fd827). The detailed
-route's rounds slowed as their count of violations fell (43 minutes for round 12), and the run
-was stopped without a database. Its violations gather in that band and at the core strap
-column x = 92.8 um. Neither the placer's routability mode judged by the global router (it stops on a
-floating-point exception) nor a lower target density (0.54: setup -164.5 ps, overflow estimate
-7,603) helped at placement ([placement record](runs/placement.rst), section Placement's
-routability on commit 5115377). The next change to try is to the floorplan or to the loop's
-logic, judged at the global route.
+The floorplan to clock-tree databases come from a scratch folder whose scripts differ from
+the committed ones in comments only; `make grt` ran on them in the build folder. On the first
+floorplan the same RTL reached -106.4 ps and an overflow of 557 at the global route, and its
+detailed route did not converge (644 violations after 13 of 24 rounds, stopped;
+[routing record](runs/routing.rst), section Route of commit 5115377). The overflow comes
+from the north band, where the placer puts the head loop's cone beside the write side, and a
+taller north band lowers it. It is still above the 107 of the last netlist that routed
+(commit a6fd827). The worst path at the global route runs from the head mask into a mark
+half's start mark, whose clock arrives 60 ps before the launching clock
+(`runs/worst_setup_c47b372_grt.txt`). The detailed route of this database is the next stage.
 
 ## Layout of the repository
 
@@ -241,6 +242,11 @@ Known weaknesses, not yet answered by a test or a run:
   placement scripts: 107 on the netlist of commit a6fd827, 299 at 78a9d89 and 557 at 5115377,
   where the detailed route did not converge. The placer's routability mode added no inflation on
   the netlist of 5115377 (placement record, section Placement's routability on commit 5115377).
+  The north band of 19.92 um (commit c47b372) brought it to 277 on 5115377, with setup at
+  -66.3 ps at the stage's end (-106.4 ps before) but -104.1 ps after the clock tree (-10.0 ps
+  before), and without the SC registers' region the
+  first route overflowed by 28 while the head loop's cone spread over the whole core (placement
+  record, section North band and window band).
 - CI took about 75 minutes in a fresh clone of commit caef697 with an empty HOME (`.ci/run`,
   8 threads). Synthesis takes about 14 minutes of it, 12 of them in
   ABC's map of the head loop; global placement takes most of the rest.
