@@ -781,3 +781,14 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 10,474.8
      - placement.rst (North band and window band)
+   * - Detailed route of the row above (``make route THREADS=14`` at 47ee587), stopped after
+       two rounds at the end of the session, no database
+     - 47ee587
+     - detailed route, not finished
+     - 
+     - 
+     - 
+     - 277
+     - 18,339 after round 1 (19,291 at 5115377)
+     - 
+     - routing.rst (Route of commit c47b372, first two rounds)

@@ -69,7 +69,9 @@ from the north band, where the placer puts the head loop's cone beside the write
 taller north band lowers it. It is still above the 107 of the last netlist that routed
 (commit a6fd827). The worst path at the global route runs from the head mask into a mark
 half's start mark, whose clock arrives 60 ps before the launching clock
-(`runs/worst_setup_c47b372_grt.txt`). The detailed route of this database is the next stage.
+(`runs/worst_setup_c47b372_grt.txt`). Its detailed route was stopped after two rounds at
+18,339 violations (19,291 on the first floorplan; routing record, section Route of commit
+c47b372, first two rounds), and the full route is the next run.
 
 ## Layout of the repository
 
