@@ -111,12 +111,16 @@ test feature, or a claim of the plan that does not hold but costs no target.
      - high
      - Errors on every valid byte that the head passes over and on the descriptor of every freed
        chunk count for the group. One that lies in no delivered slot poisons slot 0, or makes
-       an error-only group. A descriptor error also poisons every slot from its chunk.
+       an error-only group. A descriptor error also poisons every slot from its chunk, and the
+       malformed slot of rule 3 comes from chunk h+1 as well when the window reaches it.
        ERR_INJECT reaches data, mark and descriptor bits.
      - bench run parity: data, mark, parity-bit and descriptor flips, each detected and
        counted, and flips of unused bits not reported; descriptor flips under SLOT_LIMIT 2 with
-       every slot from the chunk poisoned and one pulse per group
-     - bench passes on the RTL; fails without the slot-0 fallback
+       every slot from the chunk poisoned and one pulse per group; a descriptor flip in the
+       chunk that a rule 3 window reaches, with the malformed slot poisoned; model self-test
+       "rule 3 slot and the next chunk's descriptor"
+     - bench passes on the RTL; fails without the slot-0 fallback, and fails its rule 3 steps
+       when the head loop leaves h+1's descriptor out of the rule 3 group error
    * - R6
      - The head stops on masked bytes after a taken branch
      - The branch ends at 0.10 (last 10). The target chunk has first 8, and its first

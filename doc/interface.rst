@@ -319,7 +319,8 @@ reported with the group formed from it.
 
 - A descriptor error poisons every slot that comes from its chunk. A slot comes from the chunk
   that holds its end mark and, when its length is not 0, from the chunk of its first byte. A
-  malformed slot formed because the window holds no end mark comes from the head chunk.
+  malformed slot formed because the window holds no end mark comes from the head chunk and, when
+  the window reaches the next chunk, from that chunk too.
 - An error on a valid byte that is not inside a slot's bytes 0 to len-1, or on the descriptor of a
   chunk that the head leaves, poisons slot 0 of its group when no slot of the group is poisoned
   already.

@@ -592,11 +592,13 @@ Errors are attributed per step.
 - A slot is poisoned by an error flag on one of its bytes 0 to len-1, and by a descriptor error
   of a chunk that it comes from. A slot comes from the chunk that holds its end mark and, when
   its length is not 0, from the chunk of its first byte. The malformed slot of rule 3 has no end
-  mark and comes from the head chunk. A malformed slot (length 0) has no byte poison of its
-  own.
+  mark. It comes from the head chunk and, when the window reaches chunk h+1, from chunk h+1 too,
+  because h+1's descriptor decides which of its end marks count. A malformed slot (length 0) has
+  no byte poison of its own.
 - The group error of a step is an error flag on any valid byte that the step passes over (ring
   positions from the old head up to, not including, the new head: the pass mask) or a descriptor
-  error of a chunk that the step frees.
+  error of a chunk that the step frees. A rule 3 step whose window reaches chunk h+1 also takes
+  h+1's descriptor error; its group holds the one malformed slot, so that error poisons it.
 - When the group error is set and no slot is poisoned, slot 0 is poisoned if the group has a
   slot. A group without a slot becomes an error-only group.
 - ``mchk_err`` pulses for one cycle, the cycle after the transfer of a group with a poisoned
@@ -611,7 +613,9 @@ holds one, and it is reported once more, through slot 0 or an error-only group, 
 step that frees the chunk forms a group with no poisoned slot. It therefore gives one
 ``mchk_err`` pulse for each group that holds a slot from its chunk, and ERR_COUNT counts each
 pulse. For example, a chunk of eight 4-byte instructions under SLOT_LIMIT 2 leaves in four
-groups, and a descriptor error in it gives four pulses. An error on an invalid byte is reported
+groups, and a descriptor error in it gives four pulses. A rule 3 slot whose window reaches a
+chunk that its descriptor error leaves with no valid byte gives two pulses: one for the slot's
+group and one for that chunk's error-only group. An error on an invalid byte is reported
 only when the byte lies within a slot's bytes 0 to len-1. A flip of an unused bit (45:44 of a
 byte macro, 45:20 of the descriptor macro) is not detected.
 

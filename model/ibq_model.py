@@ -63,6 +63,7 @@ class Step:
     head: tuple = None
     freed: list = field(default_factory=list)
     passed: list = field(default_factory=list)
+    reached: list = field(default_factory=list)
 
 
 @dataclass
@@ -154,11 +155,14 @@ def head_step(head, held, window, limit):
         passed = [positions[i][:2] for i in range(last_end + 1) if valid[i]]
         return Step(2, slots, new_head, list(range(head_seq, new_head[0])), passed)
 
-    # Rule 3: no end mark in a fully decided window
+    # Rule 3: no end mark in a fully decided window. The slot comes from the head chunk and, when
+    # the window reaches the next chunk, from that chunk too, whose descriptor decides which of
+    # its end marks count.
     if all(c is not None for (_, _, c) in positions):
         slot = Slot(ring_position(head_seq, offset), 0, [], False, 0, head_seq)
         passed = [(head_seq, j) for j in range(offset, chunk.last + 1)]
-        return Step(3, [slot], (head_seq + 1, None), [head_seq], passed)
+        reached = sorted({seq for (seq, _, _) in positions} - {head_seq})
+        return Step(3, [slot], (head_seq + 1, None), [head_seq], passed, reached)
 
     # Rule 4: wait for the next chunk
     return Step(RULE_WAIT)
@@ -407,7 +411,7 @@ class ReadSide:
         if not stall:
             sc_next = None
             if step is not None and step.rule != RULE_WAIT:
-                desc_err = any(self.store[s].desc_err for s in step.freed)
+                desc_err = any(self.store[s].desc_err for s in step.freed + step.reached)
                 sc_next = Group(step.slots, step.passed, step.freed, desc_err)
             x1_next = self.compact_x1(self.sc, cycle) if self.sc is not None else None
             self.out = self.x2
@@ -590,6 +594,24 @@ def case_malformed():
     return got, expected
 
 
+def case_rule3_next_descriptor():
+    """W 36: a rule 3 slot whose window reaches a chunk left without a valid byte by its descriptor."""
+    chunks = [
+        make_chunk([4] * 7 + [8]),
+        make_chunk([4, 4, 4], first=16, last=15, offset=4, lead_end=3, tag=1, desc_err=True),
+        make_chunk([4] * 8, tag=2),
+    ]
+    model = ReadSide(36).run(back_to_back(chunks), 20)
+    poison = [[s.poison for s in g.slots] for (c, g) in model.transfers]
+    got = groups(model) + [("poison", poison),
+                           ("error-only group at OUT", [c for (c, g) in model.error_only]),
+                           ("mchk_err", model.mchk_cycles)]
+    expected = [(8, [4] * 7), (9, [0]), (11, [4] * 8),
+                ("poison", [[False] * 7, [True], [False] * 8]),
+                ("error-only group at OUT", [10]), ("mchk_err", [10, 11])]
+    return got, expected
+
+
 def case_slot_limit():
     chunks = [make_chunk([4] * 8)]
     model = ReadSide(32, slot_limit=3).run(back_to_back(chunks), 20)
@@ -696,6 +718,7 @@ SELFTESTS = [
     ("empty chunk with a descriptor error", case_empty_chunk),
     ("malformed marks", case_malformed),
     ("slot limit 3", case_slot_limit),
+    ("rule 3 slot and the next chunk's descriptor", case_rule3_next_descriptor),
     ("poisoned slot and a stall", case_poison),
     ("descriptor error in every group of its chunk", case_descriptor_poison),
     ("wait for a half that is not ready", case_half_not_ready),

@@ -496,7 +496,10 @@ module ibq_head_loop
     end
   end
 
-  assign desc_err_next = (free_cur & head_desc_err) | (free_next & next_desc_err);
+  // The malformed slot of rule 3 also comes from the next chunk when the window reaches it,
+  // since that chunk's descriptor decides which of its end marks count. Its error poisons the
+  // slot through the group rule.
+  assign desc_err_next = (free_cur & head_desc_err) | (free_next & next_desc_err) | (force_slot & reach_next & next_desc_err);
 
   // SC stage registers
   always_ff @(posedge clk) begin

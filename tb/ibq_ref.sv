@@ -293,10 +293,12 @@ package ibq_ref_pkg;
               next_chunk();
           end
         end else begin
-          // Rule 3: no end mark in a decided window
+          // Rule 3: no end mark in a decided window. The slot comes from the head chunk and, when
+          // the window reaches the next chunk, from that chunk too, whose descriptor decides which
+          // of its end marks count.
           slot.len = 0;
           slot.start_position = head;
-          slot.poison_must = descriptor_error_in_range(head, head);
+          slot.poison_must = descriptor_error_in_range(head, window_end - 1);
           for (int k = 0; k < 15; k++)
             slot.bytes[8 * k +: 8] = byte_at(head + k);
           slot.group_error = passed_error(head, 32 * (head_chunk + 1));

@@ -1611,6 +1611,7 @@ module ibq_tb;
     end
     ready_mode = READY_HIGH;
     run_descriptor_poison();
+    run_rule3_descriptor();
     run_attribution();
   endtask
 
@@ -1690,6 +1691,84 @@ module ibq_tb;
       fail($sformatf("%0d mchk_err pulses for the four groups of a chunk with a flipped branch tag", mchk_pulses - pulses_before));
     check_err_count();
     set_limit(8);
+  endtask
+
+  // The malformed slot of rule 3 comes from the next chunk as well when the window reaches it, so
+  // that chunk's descriptor error poisons it. Chunk X leaves seven 4-byte instructions and waits
+  // at byte 28 for an instruction that chunk Y closes at byte 3. The flip stores Y's first as 16.
+  task automatic run_rule3_descriptor();
+    int pulses_before;
+    logic [31:0] start_mark;
+    logic [31:0] end_mark;
+    logic [31:0] x_start;
+    logic [31:0] x_end;
+
+    drain();
+    set_limit(8);
+    x_start = '0;
+    x_end = '0;
+    for (int j = 0; j < 28; j += 4) begin
+      x_start[j] = 1'b1;
+      x_end[j + 3] = 1'b1;
+    end
+    x_start[28] = 1'b1;
+
+    // Y of last 15: no valid byte after the flip. The window from X.28 holds no valid end mark
+    // and is decided, so one malformed slot leaves, poisoned, then Y's error-only group.
+    stream.raw_chunk(x_start, x_end, 0, 31, 0, '0);
+    queue_built();
+    wait_slots(3000);
+    start_mark = '0;
+    end_mark = '0;
+    for (int j = 0; j < 16; j += 4) begin
+      end_mark[j + 3] = 1'b1;
+      if (j > 0)
+        start_mark[j] = 1'b1;
+    end
+    pulses_before = mchk_pulses;
+    arm_injection(8, 4, 0);
+    stream.raw_chunk(start_mark, end_mark, 0, 15, 0, '0);
+    queue_built();
+    drain();
+    wait_cycles(10);
+    $display("parity: rule 3 slot before a chunk left empty by its descriptor, %0d mchk_err pulses", mchk_pulses - pulses_before);
+    if (mchk_pulses - pulses_before != 2)
+      fail($sformatf("%0d mchk_err pulses for a rule 3 slot and the error-only group of its next chunk, expected 2",
+                     mchk_pulses - pulses_before));
+    check_err_count();
+
+    // Y of last 31 with one more instruction from byte 16 that ends in a chunk not yet sent: the
+    // poisoned malformed slot leaves and the head waits at Y.16
+    stream.raw_chunk(x_start, x_end, 0, 31, 0, '0);
+    queue_built();
+    wait_slots(3000);
+    start_mark[16] = 1'b1;
+    pulses_before = mchk_pulses;
+    arm_injection(8, 4, 0);
+    stream.raw_chunk(start_mark, end_mark, 0, 31, 0, '0);
+    queue_built();
+    wait_slots(3000);
+    wait_cycles(10);
+    $display("parity: rule 3 slot with the head waiting in the next chunk, %0d mchk_err pulses", mchk_pulses - pulses_before);
+    if (mchk_pulses - pulses_before != 1)
+      fail($sformatf("%0d mchk_err pulses for a rule 3 slot whose next chunk failed its check, expected 1",
+                     mchk_pulses - pulses_before));
+    check_err_count();
+
+    // A chunk that ends the waiting instruction at byte 1 and holds seven more
+    start_mark = '0;
+    end_mark = '0;
+    end_mark[1] = 1'b1;
+    for (int j = 2; j < 30; j += 4) begin
+      start_mark[j] = 1'b1;
+      end_mark[j + 3] = 1'b1;
+    end
+    start_mark[30] = 1'b1;
+    end_mark[31] = 1'b1;
+    stream.raw_chunk(start_mark, end_mark, 0, 31, 0, '0);
+    queue_built();
+    drain();
+    check_err_count();
   endtask
 
   task automatic run_malformed();

@@ -213,7 +213,11 @@ Known weaknesses, not yet answered by a test or a run:
   with the first edge between two core edges. All twelve runs pass
   (`signoff run signoff/ibq.toml --only lock,design,bench,coverage,mutants` on commit 6859fc5
   with this bench, which also gives 100% of lines and branches and 30 of 30 and 20 of 20
-  mutants).
+  mutants). A scratch build of the bench with the package's window at 24 bytes, not kept, runs
+  parity with both rule 3 steps passing and fails its attribution plan: 293 of 352 planned slot
+  errors land in their planned group slot, with and without the rule 3 change of the head
+  loop. The plan places its errors for the 36-byte window's groups; at 24 bytes it is not
+  checked further.
 - Stuck bits in the count of end marks before the next chunk's last end (`before_last_next` in
   `ibq_head_loop`): the limit run now makes, at each slot limit, steps that take that end, with a
   descriptor error on the next chunk, and steps that stop one end short of it. Sixteen copies of
