@@ -783,3 +783,67 @@ The worst path at the stage's end (``runs/worst_setup_c47b372_grt.txt``) runs fr
 arrives 60 ps before its launch clock (395.5 against 455.5 ps). Of the 271 tracks of overflow
 in the congestion report's boxes, 216 lie above y = 60 um between x = 60 and 150 um, over
 the centre pairs.
+
+Placement of the rule 3 RTL
+===========================
+
+Commit de55b61 adds one term to the SC descriptor flag of the head loop (the malformed slot of
+rule 3 takes chunk h+1's descriptor error). ``make synth`` and ``make place THREADS=7`` ran on
+it in the build folder, with the floorplan and placement scripts of commit c47b372 unchanged.
+
+ABC mapped the head loop to 678.9 ps (639.3 ps at 5115377) with 14,015 gates (14,836). Its
+worst path ends, as before, in a chain of OR4 and OR5 gates; the end point moved from a slot
+length to a multiplexer of the SC registers. The netlist is 7,556.6 um2 (7,672.9 um2). The
+placement reads better on every line:
+
+.. list-table:: Placement's own figures (ideal clocks, SS), same floorplan
+   :header-rows: 1
+
+   * - Netlist (threads)
+     - Setup (ps)
+     - TNS (ns)
+     - Estimate's overflow
+     - Cells (um2)
+     - Loop cone (cells)
+   * - 5115377 (5)
+     - -167.5
+     - -12.51
+     - 3,201
+     - 7,818.7
+     - 15,108
+   * - de55b61 (7)
+     - -0.5
+     - -0.003
+     - 1,431
+     - 7,485.2
+     - 13,190
+
+The worst loop path back to its registers has +5.2 ps (-69.4 ps before) and the worst SC path
+-0.2 ps (-167.5 ps). The estimate's overflow is 425 on M2, 496 on M4 and 485 on M6. The loop
+registers lie at x = 134 to 181 um (10% to 90%; 103 to 177 um before), so the loop sits
+further east, and its cone still spans most of the core (x = 16 to 196 um). The placement took
+1,392 s. The added term is not on the loop's paths. The cause of the gain was not traced; the
+map of the head loop has moved between netlists before (634.0 ps at 4a032ec, 671.8 ps at
+78a9d89, 639.3 ps at 5115377), and the placement answers to the mapped structure more than to
+ABC's own delay figure.
+
+``make cts THREADS=14`` (597 s) and ``make grt THREADS=14`` (3,116 s) followed in the build
+folder. The clock tree's report reads setup +5.2 ps and hold +3.1 ps (-104.1 and -3.6 ps on
+5115377). The global-route stage's own lines:
+
+.. code-block:: text
+
+   de55b61   first global route: overflow 91 (M6 39, M4 38, M2 13, M7 1)
+             Clock balanced: setup -114.8 ps, TNS -3.86 ns, hold -48.5 ps
+             Repaired: setup 0.5 ps, TNS 0.00 ns, hold -3.7 ps
+             Legalized and routed again: setup -7.0 ps, TNS -0.01 ns, hold -3.7 ps
+   c47b372   first global route: overflow 277 (M4 114, M6 88, M2 71)
+   (5115377) Legalized and routed again: setup -66.3 ps, TNS -5.36 ns, hold -0.5 ps
+
+The overflow of 91 is below the 107 of the last netlist that routed (commit a6fd827). The setup
+repair took 1,262 s (2,609 s on 5115377). The worst path at the stage's end
+(``runs/worst_setup_de55b61_grt.txt``) runs from ``u_head_half.end_mark[14]`` through the
+loop's end-mark logic into ``sc_slot_len[16]``, with launch and capture clocks within 0.2 ps
+of each other (454.8 and 455.0 ps); its longest stage is a 154 ps AO32 into a long wire. The
+worst loop path back to its registers has +17.7 ps. The cell area is 8,261.5 um2 (61,841
+instances).

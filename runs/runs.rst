@@ -792,3 +792,25 @@ router's count of violations. Area is standard cells plus macros.
      - 18,339 after round 1 (19,291 at 5115377)
      - 
      - routing.rst (Route of commit c47b372, first two rounds)
+   * - Placement of the rule 3 RTL on the floorplan of c47b372 (``make place THREADS=7``)
+     - de55b61
+     - placement
+     - -0.5
+     - -0.003
+     - 
+     - 1,431 (estimate)
+     - 
+     - 9,323.8
+     - placement.rst (Placement of the rule 3 RTL)
+   * - Clock tree and global route of the row above (``make cts THREADS=14``, ``make grt
+       THREADS=14``)
+     - de55b61
+     - global route
+     - +5.2 after the tree; -114.8 after balancing; 0.5 after the repairs; -7.0 at the stage's
+       end
+     - -0.01 at the stage's end
+     - +3.1 after the tree; -3.7 at the stage's end
+     - 91
+     - 
+     - 10,100.1
+     - placement.rst (Placement of the rule 3 RTL)

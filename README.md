@@ -51,27 +51,25 @@ are estimates where a path touches a macro.
 
 ## Layout of the current RTL
 
-The RTL of commit 5115377 on the floorplan of commit c47b372, whose north band is 19.92 um
-and window band 4.68 um (15.6 and 9 um before). Figures are the stages' own, at SS:
+The RTL of commit de55b61 on the floorplan of commit c47b372, whose north band is 19.92 um
+and window band 4.68 um. Figures are the stages' own, at SS, from `make synth`, `make place`,
+`make cts` and `make grt` in the build folder:
 
 | Stage | Setup (ps) | TNS (ns) | Hold at FF (ps) | Overflow | Record |
 |---|---|---|---|---|---|
-| Placement (5 threads) | -167.5 | -12.51 | | 3,201 (estimate) | [placement record](runs/placement.rst), section North band and window band |
-| Clock tree (14 threads) | -104.1 | -5.20 | -3.6 | | same |
-| Global route (14 threads) | -66.3 | -5.36 | -0.5 | 277 | same |
+| Placement (7 threads) | -0.5 | -0.003 | | 1,431 (estimate) | [placement record](runs/placement.rst), section Placement of the rule 3 RTL |
+| Clock tree (14 threads) | +5.2 | 0.00 | +3.1 | | same |
+| Global route (14 threads) | -7.0 | -0.01 | -3.7 | 91 | same |
 
-The floorplan to clock-tree databases come from a scratch folder whose scripts differ from
-the committed ones in comments only; `make grt` ran on them in the build folder. On the first
-floorplan the same RTL reached -106.4 ps and an overflow of 557 at the global route, and its
-detailed route did not converge (644 violations after 13 of 24 rounds, stopped;
-[routing record](runs/routing.rst), section Route of commit 5115377). The overflow comes
-from the north band, where the placer puts the head loop's cone beside the write side, and a
-taller north band lowers it. It is still above the 107 of the last netlist that routed
-(commit a6fd827). The worst path at the global route runs from the head mask into a mark
-half's start mark, whose clock arrives 60 ps before the launching clock
-(`runs/worst_setup_c47b372_grt.txt`). Its detailed route was stopped after two rounds at
-18,339 violations (19,291 on the first floorplan; routing record, section Route of commit
-c47b372, first two rounds), and the full route is the next run.
+The same floorplan gave the RTL of commit 5115377 -167.5 ps at placement, -104.1 ps after the
+tree and -66.3 ps with an overflow of 277 at the global route, and its detailed route was
+stopped after two rounds at 18,339 violations ([routing record](runs/routing.rst), section
+Route of commit c47b372, first two rounds). The new netlist is 116 um2 smaller after synthesis
+and its head loop's cone 1,918 cells smaller after placement; the one added term is not on the
+loop's paths, and the cause of the gain was not traced. The overflow of 91 is below the 107 of
+the last netlist that routed (commit a6fd827). The worst path at the global route runs from a
+head-half end mark into an SC slot length (`runs/worst_setup_de55b61_grt.txt`). The detailed
+route is the next stage.
 
 ## Layout of the repository
 
@@ -134,7 +132,9 @@ error now poisons every slot from its chunk, and `slot_valid`, `chk_credit` and
 `ring_out_valid` are low from the first cycle of their domain's reset. The window, the latency
 of 8 cycles and the outline are unchanged. The netlist gains 20 registers: each slot's end-mark
 bank at SC and its descriptor flag at X1, and each bank's descriptor flag in its byte half and
-in its hold register.
+in its hold register. Commit de55b61 changed it for a third defect that a bench step shows: the
+malformed slot of rule 3 takes the next chunk's descriptor error when the window reaches that
+chunk. It adds no register.
 
 ## Release 1.0
 
