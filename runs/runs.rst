@@ -814,3 +814,13 @@ router's count of violations. Area is standard cells plus macros.
      - 
      - 10,100.1
      - placement.rst (Placement of the rule 3 RTL)
+   * - Detailed route of the row above (``make route THREADS=14``)
+     - de55b61
+     - detailed route
+     - 
+     - 
+     - 
+     - 91
+     - 4 after 24 rounds (6,138 s)
+     - 
+     - routing.rst (Route of the rule 3 RTL, commit de55b61)
