@@ -60,6 +60,7 @@ and window band 4.68 um. Figures are the stages' own, at SS, from `make synth`, 
 | Placement (7 threads) | -0.5 | -0.003 | | 1,431 (estimate) | [placement record](runs/placement.rst), section Placement of the rule 3 RTL |
 | Clock tree (14 threads) | +5.2 | 0.00 | +3.1 | | same |
 | Global route (14 threads) | -7.0 | -0.01 | -3.7 | 91 | same |
+| Detailed route (14 threads) | | | | 4 violations after 24 rounds | [routing record](runs/routing.rst), section Route of the rule 3 RTL, commit de55b61 |
 
 The same floorplan gave the RTL of commit 5115377 -167.5 ps at placement, -104.1 ps after the
 tree and -66.3 ps with an overflow of 277 at the global route, and its detailed route was
@@ -69,7 +70,8 @@ and its head loop's cone 1,918 cells smaller after placement; the one added term
 loop's paths, and the cause of the gain was not traced. The overflow of 91 is below the 107 of
 the last netlist that routed (commit a6fd827). The worst path at the global route runs from a
 head-half end mark into an SC slot length (`runs/worst_setup_de55b61_grt.txt`). The detailed
-route is the next stage.
+route converged (6,138 s); its 4 violations are M4 end-of-line keep-outs at the read-data pins
+of bank 0's descriptor macro. The ECO, final and sign-off stages come next.
 
 ## Layout of the repository
 
