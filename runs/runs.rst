@@ -824,3 +824,13 @@ router's count of violations. Area is standard cells plus macros.
      - 4 after 24 rounds (6,138 s)
      - 
      - routing.rst (Route of the rule 3 RTL, commit de55b61)
+   * - ECO, final stage and GDS of the row above (``make gds THREADS=14``)
+     - de55b61
+     - GDS
+     - -76.1 routed; +2.8 after the final stage's flavour swaps
+     - 0.00 after the final stage
+     - -8.6 routed; +10.0 after the ECO's hold repair; +2.7 after the final stage
+     - 
+     - 4 after the ECO's route
+     - 
+     - routing.rst (Route of the rule 3 RTL, commit de55b61)
