@@ -834,3 +834,14 @@ router's count of violations. Area is standard cells plus macros.
      - 4 after the ECO's route
      - 
      - routing.rst (Route of the rule 3 RTL, commit de55b61)
+   * - Sign-off run and own checks of the row above (``make signoff-run THREADS=12``, ``make
+       own-checks THREADS=3``)
+     - de55b61
+     - sign-off
+     - -2.9 at SS on 1 endpoint (slot_ready to a clock-gate enable); +142.6 at TT, +221.6 at FF
+     - -0.003
+     - +2.7 at FF, +10.1 at TT, +18.4 at SS
+     - 
+     - 4 routing items (M4 end-of-line keep-outs); 9 V1.S.3 markers; 0 LVS shorts
+     - 10,116.2
+     - signoff.rst (Rule 3 RTL, commit de55b61)

@@ -9,42 +9,40 @@ configuration ring sets the slot limit and reads the error count, and the branch
 resolved-branch bus passes through in exactly two cycles. The block is built flat in ASAP7 for
 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![The routed block of the sign-off run of commit 202d1fe: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
+![The routed block of the sign-off run of the RTL of commit de55b61: macros in two tiers at the centre, the through bus's stations at the east and west ends (yellow)](runs/final.png)
 
-The block is **not signed off**. The latest sign-off run (commit 202d1fe) ends in SIGNOFF
-OPEN: every item that fails (setup, routing, DRC, LVS, clocks, slew) stands on a row of
-`signoff/pending` that names it, with its figure and cause (see Status). That run is of the
-RTL before commits 78a9d89 and 5115377, which mend two defects at the ports (see RTL freeze).
-The RTL of commit 5115377 has no routed layout yet: on the first floorplan its detailed route
-did not converge, and on the taller north band of commit c47b372 it has reached the global
-route (see Layout of the current RTL).
+The block is **not signed off**. The latest sign-off run, of the RTL of commit de55b61 (every
+mend of the frozen RTL, see RTL freeze), ends in SIGNOFF FAIL with 22 checks passed. Routing,
+DRC and LVS failed there on pending rows of the previous run that matched nothing any more,
+which are now gone; the items that still fail (setup by 2.9 ps on one endpoint, four routing
+items, V1 spacing, clock slew and port skew, signal slew) each stand on a row of
+`signoff/pending` that names it, with its figure and cause (see Status).
 
 ## Targets and measured results
 
-Figures of the latest complete run, of the RTL before commit 78a9d89: the build folder of the run of commit b5db97d (synthesis
-to clock tree at the stage scripts of commit f77ef44), then `make grt` and `make route` at
-commit a6fd827, and `make eco`, `final` and `signoff` at commit 202d1fe, all at 14 threads
-([sign-off record](runs/signoff.rst), section Clock tree held through the global route,
-commit 202d1fe). Where an earlier run read better, its figure is given too.
+Figures of the latest complete run, of the RTL of commit de55b61 with the flow of commit c47b372:
+`make synth`, `place` (7 threads), `cts`, `grt`, `route` and `gds` (14 threads) in an empty
+build folder, then `make signoff-run` and `make own-checks` ([sign-off record](runs/signoff.rst),
+section Rule 3 RTL, commit de55b61). Where an earlier run read better, its figure is given too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -44.5 ps worst setup slack at SS on 15 endpoints, TNS -0.30 ns, on the head loop's paths into the SC registers (+119.8 ps at TT, +170.9 ps at FF); not met (-41.3 ps at f77ef44, +2.3 ps at 8c868d3) | 202d1fe |
-| Hold | at FF, 10 ps uncertainty | +2.5 ps at FF, +13.5 ps at TT, +23.6 ps at SS; met | 202d1fe |
-| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | 202d1fe |
-| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | 202d1fe (bench, gatesim, goals) |
-| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | 202d1fe |
-| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | 202d1fe |
-| Cells | about 50,000 | 47,500 at synthesis, 63,112 placed after routing | 202d1fe |
-| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 46.02% at the start | `checks/utilization.tcl`, 202d1fe |
-| SLVT share | at most 28% of cells | 12.22% of 63,112 cells | `checks/slvt_share.tcl`, 202d1fe |
-| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 284 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS (worst hold +22.0 ps at FF) | `make scan-flush`, `make scan-shift-timing`, 202d1fe |
-| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 61.1 ps on clk, 13.2 ps on ring_clk, macros 17.0 ps from the mean; the SC registers less their planned 80 ps within the registers' window (410.0 to 461.2 ps against 371.7 to 471.7 ps); met | `checks/clock_skew.tcl`, 202d1fe |
-| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 93.8 ps after the mean at SS; clock slew 93.5 ps at TT on 15 pins of bank 0's hold registers; not met | 202d1fe |
-| Signal routing | M1 to M7, no violation | 4 items by sign-off's check (2 shorts, 1 M6 spacing at the strap column x = 119.0 um); LVS 2 shorts; DRC: V1.S.3, 15 markers, and M6.S.1, 2, beyond a stock block's classes; not met | 202d1fe |
-| Static IR drop | within 3% per rail | VDD 1.93%, VSS 1.55%; met | 202d1fe |
-| Slew | Liberty and sign-off limits | 29 pins over at SS, worst 0.384 ns (8 at bf1c1d0); not met | 202d1fe |
-| Power | (no target) | 136.0 mW on the sustained workload, at TT | 202d1fe |
+| Core clock | 800 MHz at SS with 5% OCV, setup uncertainty 40 ps | -2.9 ps worst setup slack at SS on 1 of 14,419 endpoints (slot_ready into a clock-gate enable), TNS -0.003 ns (+142.6 ps at TT, +221.6 ps at FF); not met (-44.5 ps at 202d1fe, +2.3 ps at 8c868d3) | de55b61 |
+| Hold | at FF, 10 ps uncertainty | +2.7 ps at FF, +10.1 ps at TT, +18.4 ps at SS; met | de55b61 |
+| Ring clock | 200 MHz, asynchronous | no ring_clk path fails in the sign-off run | de55b61 |
+| Throughput at the 36-byte window | at least 7.25 instructions per cycle | 7.79 on the RTL and on the synthesized and final netlists | de55b61 (bench, gatesim, goals) |
+| Chunk latency, empty queue | at most 9 cycles | 8 on the RTL and on both netlists | de55b61 |
+| Through bus | exactly 2 cycles | 2 on the RTL and on both netlists; two flops on every bit of the final netlist (`checks/through_bus.tcl`) | de55b61 |
+| Cells | about 50,000 | 46,713 at synthesis, 61,998 placed after the final stage | de55b61 |
+| Outline | about 2.5:1 at 46% starting utilization, fixed at RTL freeze | core 213.408 x 86.400 um, 2.47:1, 45.55% at the start | `checks/utilization.tcl`, de55b61 |
+| SLVT share | at most 28% of cells | 11.02% of 61,998 cells | `checks/slvt_share.tcl`, de55b61 |
+| Scan | chains of at most 400 flops, one clock per chain | 24 chains, 285 flops at most; all 24 flush on the final netlist, and shift with routed delays at FF and SS (worst hold +22.7 ps at FF) | `make scan-flush`, `make scan-shift-timing`, de55b61 |
+| Clock skew | (own bars: registers 100 ps, macros within 50 ps of the registers' mean) | registers 90.4 ps on clk, 11.9 ps on ring_clk, macros 21.2 ps from the mean; the SC registers less their planned offsets within the registers' window (415.7 to 436.0 ps against 375.1 to 475.1 ps); met | `checks/clock_skew.tcl`, de55b61 |
+| Port registers' clock and clock slew | sign-off's bars (62.5 ps from the mean, 60 ps of slew) | the ungated SC registers, which are port registers, up to 88.0 ps after the mean at SS (69.6 ps at TT, 59.1 ps at FF); clock slew 199.5 ps at TT on 12 pins of the write side's input register leaf; not met | de55b61 |
+| Signal routing | M1 to M7, no violation | no short and no open; 4 M4 end-of-line keep-outs at the read-data pins of bank 0's descriptor macro; LVS clean on its own items; DRC: V1.S.3, 9 markers, beyond a stock block's classes; not met | de55b61 |
+| Static IR drop | within 3% per rail | VDD 2.16%, VSS 1.57%; met | de55b61 |
+| Slew | Liberty and sign-off limits | 15 pins over at SS, worst 0.420 ns (8 at bf1c1d0); not met | de55b61 |
+| Power | (no target) | 135.4 mW on the sustained workload, at TT | de55b61 |
 
 Timing and power rest on the macro's typical-only view, with a 10% derate on its delays, and
 are estimates where a path touches a macro.
@@ -61,6 +59,9 @@ and window band 4.68 um. Figures are the stages' own, at SS, from `make synth`, 
 | Clock tree (14 threads) | +5.2 | 0.00 | +3.1 | | same |
 | Global route (14 threads) | -7.0 | -0.01 | -3.7 | 91 | same |
 | Detailed route (14 threads) | | | | 4 violations after 24 rounds | [routing record](runs/routing.rst), section Route of the rule 3 RTL, commit de55b61 |
+| ECO, extracted (14 threads) | -76.1 | -2.61 | +10.0 after hold repair | 4 violations | same |
+| Final, flavour swaps | +2.8 | 0.00 | +2.7 | | same |
+| Sign-off run | -2.9 | -0.003 | +2.7 | | [sign-off record](runs/signoff.rst), section Rule 3 RTL, commit de55b61 |
 
 The same floorplan gave the RTL of commit 5115377 -167.5 ps at placement, -104.1 ps after the
 tree and -66.3 ps with an overflow of 277 at the global route, and its detailed route was
@@ -71,7 +72,9 @@ loop's paths, and the cause of the gain was not traced. The overflow of 91 is be
 the last netlist that routed (commit a6fd827). The worst path at the global route runs from a
 head-half end mark into an SC slot length (`runs/worst_setup_de55b61_grt.txt`). The detailed
 route converged (6,138 s); its 4 violations are M4 end-of-line keep-outs at the read-data pins
-of bank 0's descriptor macro. The ECO, final and sign-off stages come next.
+of bank 0's descriptor macro, which the ECO's route kept. The extracted parasitics read 69 ps
+worse than the global route's estimate, and the final stage's flavour swaps closed that
+without new wires.
 
 ## Layout of the repository
 
@@ -164,25 +167,29 @@ one again, check out its commit and run `make eco`.
 
 CI runs the cycle model's self-test, the four-state check, the bench with coverage and mutants,
 and the flow through placement with the floorplan check and `signoff --early`. The RTL of
-commit 5115377 passes the bench (16 items), coverage and mutants, and CI.
+commit de55b61 passes the bench (16 items), coverage (100% of lines and branches) and mutants
+(`make bench-ci`), the model self-test (15 cases) and the four-state check.
 
-In the latest sign-off run (commit 202d1fe, the RTL before 78a9d89) 22 checks pass: lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, ir, corners, parasitics, constrained, exceptions, sdc and goals; antenna is
-not applicable (the kit has no antenna rules). The
-project's own checks pass there except the bus plan: scan flush, timed scan shift at FF and SS,
-the four-state check, utilization, SLVT share, clock skew, through bus and the views. The
-pending rows name the items that fail in that run.
+In the latest sign-off run (RTL of commit de55b61) 22 checks pass: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, corners, parasitics, constrained, exceptions, sdc and goals; antenna is not
+applicable (the kit has no antenna rules). Routing, DRC and LVS failed on four pending rows
+of the run of commit 202d1fe that matched no item any more; those rows are removed, and the
+pending rows now name exactly the items of this run that fail. LVS has no failing item of its
+own. The project's own checks pass except the bus plan (14 misses): scan flush, timed scan
+shift at FF and SS, the four-state check, utilization, SLVT share, clock skew and through bus.
+The views and their check had not ended when this was written.
 
 Known weaknesses, not yet answered by a test or a run:
 
-- The pending rows name their items (NAME:CHECK:ITEM) after the checks' own item names and the
-  records of the run of commit 202d1fe. No sign-off run has read them yet, because that run's
-  build folder is gone and the current RTL has no routed layout; a row that matches no failing
-  item fails the next run and must go.
-- The RTL of commit 5115377 has not been through gate-level simulation on a final netlist,
-  equivalence on a final netlist, the sign-off layout checks or the project's own checks on a
-  final layout, because it has no routed layout.
+- The pending rows were brought to the failing items of the sign-off run of the RTL of commit
+  de55b61 after that run; no sign-off run has read the rows in their new form.
+- The one setup miss (-2.9 ps at SS) starts at the slot_ready port and ends at a clock-gate
+  enable, and the final stage's own timer read +2.8 ps there. Its fourth flavour-swap round
+  found one path in its 10 ps band with no cell left to swap. A sizing or buffering ECO on that
+  path has not been written.
+- The clock slew of 199.5 ps at TT on the write side's input register leaf is new in this
+  layout and only TT fails; its cause has not been traced.
 
 - `a_pending_range` in `ibq_bank_read` fired before the reset synchronizer held the reset,
   because the synchronizer's flops have no reset and the check trusted `rst` from the first
@@ -254,7 +261,8 @@ Known weaknesses, not yet answered by a test or a run:
   -66.3 ps at the stage's end (-106.4 ps before) but -104.1 ps after the clock tree (-10.0 ps
   before), and without the SC registers' region the
   first route overflowed by 28 while the head loop's cone spread over the whole core (placement
-  record, section North band and window band).
+  record, section North band and window band). The RTL of commit de55b61 on the same scripts
+  overflowed by 91, and its detailed route converged to 4 violations.
 - CI took about 75 minutes in a fresh clone of commit caef697 with an empty HOME (`.ci/run`,
   8 threads). Synthesis takes about 14 minutes of it, 12 of them in
   ABC's map of the head loop; global placement takes most of the rest.
