@@ -177,8 +177,8 @@ applicable (the kit has no antenna rules). Routing, DRC and LVS failed on four p
 of the run of commit 202d1fe that matched no item any more; those rows are removed, and the
 pending rows now name exactly the items of this run that fail. LVS has no failing item of its
 own. The project's own checks pass except the bus plan (14 misses): scan flush, timed scan
-shift at FF and SS, the four-state check, utilization, SLVT share, clock skew and through bus.
-The views and their check had not ended when this was written.
+shift at FF and SS, the four-state check, utilization, SLVT share, clock skew, through bus and
+the views (`make own-checks`: 8 passed, 1 failed).
 
 Known weaknesses, not yet answered by a test or a run:
 
