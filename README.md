@@ -183,7 +183,9 @@ the views (`make own-checks`: 8 passed, 1 failed).
 Known weaknesses, not yet answered by a test or a run:
 
 - The pending rows were brought to the failing items of the sign-off run of the RTL of commit
-  de55b61 after that run; no sign-off run has read the rows in their new form.
+  de55b61 after that run. A partial run of the checks that carry rows (lock, routing, drc, lvs,
+  slack, electrical, clocks) then read them on the same database: LVS passes and the other
+  five are open on their rows, none unmatched. The whole run has not been repeated with them.
 - The one setup miss (-2.9 ps at SS) starts at the slot_ready port and ends at a clock-gate
   enable, and the final stage's own timer read +2.8 ps there. Its fourth flavour-swap round
   found one path in its 10 ps band with no cell left to swap. A sizing or buffering ECO on that
